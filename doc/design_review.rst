@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it and
+read only the requirements and the plan. Each finding below came with a failing
+case worked through the plan. A second review of the plan added the cases R-1 to
+R-6. The last column names the test or run that covers each finding, and its
+state.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One-beat TLPs at 0.74 beats a cycle ask each single-port store for 1.48
+       accesses a cycle.
+     - high
+     - Ceiling of 0.5 stored TLPs a cycle stated; reads first, a write buffer
+       with forwarding and back-pressure, empty queues skip the link store; the
+       workload mix stated (2.6 beats a TLP).
+     - bench ``workload`` and ``onebeat``; assertion in the stores that no macro
+       sees a read and a write in one cycle
+   * - DR-2
+     - A queue with A (7) and B (8), mark 7, is picked again before its head
+       changes and sends A twice or B unverified; masking alone gives one TLP per
+       five cycles.
+     - high
+     - Head and next registers, pick counts, the next descriptor granted the
+       cycle after, append/pop bypass.
+     - pipeline model; bench ``onebeat`` (single stream, untrusted only)
+   * - DR-3
+     - Counters cleared at RUN entry pair new trusted TLPs with verdicts of
+       untrusted ones.
+     - high
+     - Numbering from binding, never cleared while bound; RUN entry loads the
+       mark that is ahead of the live mark and the last number.
+     - bench ``run_entry``; message model
+   * - DR-4
+     - A pass one cycle after a fail moves the marks before the purge.
+     - high
+     - A fail freezes the stream in its mark-update cycle; later passes move
+       only the live mark.
+     - bench ``purge``
+   * - DR-5
+     - Leave RUN, rebind, enter RUN back to back with egress stalled lets old
+       TLPs leave under the new binding.
+     - high
+     - Binding refused while any TLP of the stream is held, RUN entry while any
+       trusted one is; busy bits; refusals logged.
+     - bench ``rebind``
+   * - DR-6
+     - A lock-state write waiting for a TLP boundary deadlocks a full buffer; a
+       purge through the release path waits for egress ready.
+     - high
+     - Writes apply at once; a trusted TLP still arriving is dropped at its
+       ``eop``; a discard engine that never waits for egress.
+     - bench ``purge``; pipeline model
+   * - DR-7
+     - The spine was sized for the southern buses only.
+     - high
+     - Spine of about 120 um (70% of the tracks); outline re-derived.
+     - top-level global route with layer use across the cut at the northern
+       partitions' top edge
+   * - DR-8
+     - The north strip was too thin for the east-west fan-out and the western
+       crossover.
+     - high
+     - Strip of about 70 um; the western buses are reversed where they turn into
+       the strip.
+     - the same global route, horizontal use at both spine edges in the strip
+   * - DR-9
+     - A verified trusted posted TLP passes an older untrusted posted TLP of its
+       stream.
+     - medium
+     - Per-stream count and position of untrusted TLPs in the FIFO.
+     - bench ``order``; reference model checks order within each stream
+   * - DR-10
+     - The partition budget taken from the southern context misses the northern
+       ones by about 50 ps.
+     - medium
+     - Budgets from the worst measured placed context with a clock-arrival term.
+     - flat timing over all four instances, per context
+   * - DR-11
+     - Verdicts for a non-RUN stream flood a 64-entry log in about 90 cycles.
+     - medium
+     - Such verdicts and corrected errors only counted; overflow counter.
+     - bench ``errlog``
+   * - DR-12
+     - A double-bit error in a later beat of a verified TLP leaves with ``t``
+       set, and the link has no poison signal.
+     - medium
+     - EP set for an error in the first beat; later beats leave as read; both
+       fail the stream and are logged. A stated limit of the link.
+     - bench ``ecc``
+   * - DR-13
+     - ECC correction with the wire to the west edge, and the bank address path
+       with hold buffers, are tight in one cycle.
+     - low
+     - Address and data registered beside each bank, ECC registered beside the
+       macros, one more cycle of latency.
+     - first placed timing at the slow corner
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - A stream ID bound while the engine already counts it: the gate numbers
+       the next TLP 1 while the engine calls it 101, and one pass releases fifty
+       unverified TLPs.
+     - high
+     - The gate cannot see the engine's counts. Binding is a software rule: only
+       with traffic stopped, verdicts drained and the engine's counts reset,
+       also after a core reset.
+     - bench ``rebind`` (numbering restarts at 1 after a bind, a rebind and a
+       core reset)
+   * - R-2
+     - Passes arriving during the purge on leaving RUN move the mark, and part
+       of the purged traffic leaves.
+     - high
+     - A separate limit, copied from the live mark when the stream freezes, used
+       for release and purge; later passes move only the live mark.
+     - bench ``purge``
+   * - R-3
+     - The recorded untrusted FIFO position wraps while a trusted TLP waits 700
+       cycles, and the TLP is held for ever.
+     - high
+     - The occupied-range test, with the cleared result kept in the head and
+       next registers.
+     - bench ``order``
+   * - R-4
+     - Entering RUN moves the mark back to the last number, and a pass that came
+       early is lost.
+     - high
+     - RUN entry loads whichever is ahead of the live mark and the last number.
+     - bench ``run_entry``
+   * - R-5
+     - A reset of one domain during a register access hangs the port or answers
+       a new request with an old acknowledge.
+     - high
+     - Each reset synchronized into both domains; a core reset completes the
+       access with data 0; after a register reset both handshake halves are
+       cleared.
+     - bench ``core_reset`` and ``reg_reset``
+   * - R-6
+     - A stream with steady untrusted traffic always has a TLP held, so it can
+       never enter RUN.
+     - medium
+     - RUN entry refused only while trusted TLPs are held, purged or arriving;
+       separate busy bits.
+     - bench ``run_entry``

@@ -1,0 +1,36 @@
+include = "signoff/tog_port.limits.toml"
+design = "designs/tog_port.json"
+
+[files]
+synth = "build/tog_port/synth/tog_port.v"
+def = "build/tog_port/final/tog_port.def"
+gds = "build/tog_port/final/tog_port.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tog_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tog_port.shift.sdc"]
+
+# Partition budgets: the top's stations get the rest of the period for the wire
+# to the partition's pins.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
