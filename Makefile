@@ -1,0 +1,42 @@
+# andover-tog: models, simulation, synthesis, layout and sign-off of both levels
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+
+include tools/tools.mk
+include tools/top.mk
+
+SIGNOFF ?= signoff
+LEVEL_CONFIGS = signoff/tog_port.toml signoff/andover_tog.toml
+
+.PHONY: all model bench mutants early checks ci signoff views clean
+
+all: place-tog_port place-andover_tog
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+# testbench on the RTL, at each level
+bench:
+	for config in $(LEVEL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config --only lock,design,bench --out $(BUILD)/signoff/bench_$$name || exit 1; \
+	done
+
+mutants:
+	$(SIGNOFF) run signoff/andover_tog.toml --only mutants --out $(BUILD)/signoff/mutants_andover_tog
+
+# constraints and taps of each placed level
+early: place-tog_port place-andover_tog
+	$(SIGNOFF) run signoff/tog_port.toml --early $(BUILD)/tog_port/tog_port_placed.def --out $(BUILD)/signoff/early_tog_port
+	$(SIGNOFF) run signoff/andover_tog.toml --early $(BUILD)/andover_tog/andover_tog_placed.def --out $(BUILD)/signoff/early_andover_tog
+
+# the project's own floorplan and scan checks on the placed levels
+checks: check-tog_port check-andover_tog
+
+ci: bench early checks
+
+clean:
+	rm -rf $(BUILD)/*

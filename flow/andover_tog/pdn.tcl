@@ -1,0 +1,30 @@
+# top-level grid: M8/M9 mesh, dropped onto the partitions' M6 pins and through M5 straps to the rails
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps of the spine and strip
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# The spine's M5 tracks carry the link buses north, so the M5 straps that lift
+# the rails to M8 are kept narrow and sparse, taking about 4% of the tracks.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
+
+# mesh
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+
+# Vias above M5 get a cut pitch of 0.114 um, because pdngen's default arrays
+# break the V6 spacing rule and its M8 to M9 cuts fail the layout check.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: M9 straps drop onto their M6 supply pins
+define_pdn_grid -name partitions -macro -cells tog_port -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114

@@ -1,0 +1,119 @@
+# Eight scan chains, stitched by place after global placement
+
+# SDFH has only QN, so every stage of a chain inverts, which the shift test allows
+# for. All scan flops are in clk, so no chain needs a lockup latch.
+set block [ord::get_db_block]
+set chain_count 8
+set strip_height [expr {10 * [[[lindex [$block getRows] 0] getBBox] dy]}]
+
+set flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan_stitch.tcl: only $flop_count scan flops"
+}
+
+proc output_net {block inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+      }
+      return $net
+    }
+  }
+  error "scan_stitch.tcl: [$inst getName] has no output"
+}
+
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+# Net that the chain's first flop reads: behind the port's buffer, if it has one.
+proc scan_in_net {block port_name} {
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port_name]
+    $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set net [output_net $block [[lindex $loads 0] getInst]]
+  }
+  return $net
+}
+
+# Joins the last flop to the port, through the port's buffer if it has one, and
+# removes the tie cell that held the output low.
+proc join_scan_out {block port_name net} {
+  set port [$block findBTerm $port_name]
+  set old [$port getNet]
+  set pin_to_move $port
+  if {$old ne "NULL"} {
+    set driver [$old getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set pin_to_move $iterm
+          set old [$iterm getNet]
+        }
+      }
+    }
+  }
+  if {$pin_to_move eq $port} {
+    $port disconnect
+  } else {
+    $pin_to_move disconnect
+  }
+  $pin_to_move connect $net
+  if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
+    set driver [$old getFirstOutput]
+    odb::dbNet_destroy $old
+    if {$driver ne "NULL"} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+  }
+}
+
+# Equal bands from south to north, each walked in an even number of strips that
+# turn at the ends, so that a chain starts and ends at the west side of its band,
+# nearest its ports.
+set flops [lsort -integer -index 1 $flops]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set band [lrange $flops $first $last]
+  set base [lindex $band 0 1]
+  set height [expr {[lindex $band end 1] - $base + 1}]
+  set strips [expr {2 * max(1, round($height / (2.0 * $strip_height)))}]
+  set keyed {}
+  foreach flop $band {
+    lassign $flop x y inst
+    set strip [expr {min($strips - 1, ($y - $base) * $strips / $height)}]
+    set along [expr {$strip % 2 ? -$x : $x}]
+    lappend keyed [list $strip $along $inst]
+  }
+  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+
+  set net [scan_in_net $block "scan_in\[$chain\]"]
+  foreach entry $ordered {
+    set inst [lindex $entry 2]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $net
+    set net [output_net $block $inst]
+  }
+  join_scan_out $block "scan_out\[$chain\]" $net
+  puts "Scan chain $chain: [llength $ordered] flops"
+}
