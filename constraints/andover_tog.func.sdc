@@ -11,7 +11,9 @@ set_clock_uncertainty -setup 25 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
 # mode
+# scan shift off in this mode
 set_case_analysis 0 [get_ports scan_en]
+# clock gates and reset bypass closed in this mode
 set_case_analysis 0 [get_ports test_mode]
 
 # drive and load
@@ -56,10 +58,12 @@ set reg_out [get_ports {reg_ack reg_rdata* reg_irq}]
 set_output_delay {*}$register -max 2000 $reg_out
 set_output_delay {*}$register -min 0 $reg_out
 
-# scan ports, idle in this mode
-set_input_delay {*}$core -max 300 [get_ports scan_in*]
+# Scan ports are idle in this mode, and their paths run from a partition's
+# chain end across the die with no station, so they keep a bound of one
+# period from the tester's edge.
+set_input_delay {*}$core -max 0 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 300 [get_ports scan_out*]
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Reset pins are asynchronous and reach only the reset synchronizers, so each

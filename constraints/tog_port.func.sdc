@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
+# scan shift off in this mode
 set_case_analysis 0 [get_ports scan_en]
+# clock gates and reset bypass closed in this mode
 set_case_analysis 0 [get_ports test_mode]
 
 # drive and load
@@ -38,15 +40,17 @@ set_output_delay {*}$outside -max 450 $link_out
 set_output_delay {*}$outside -min 0 $link_out
 
 # configuration, status and error log toward the spine
-set spine_in [get_ports {rst_n cfg_* err_ready}]
+set spine_in [get_ports {rst_n cfg_valid cfg_stream* cfg_value* cfg_inject cfg_inject_kind* cfg_inject_beat* err_ready}]
 set_input_delay {*}$outside -max 450 $spine_in
 set_input_delay {*}$outside -min 0 $spine_in
 set spine_out [get_ports {cfg_done cfg_refused st_* err_valid err_code* err_stream* err_info* err_lost cnt_*}]
 set_output_delay {*}$outside -max 450 $spine_out
 set_output_delay {*}$outside -min 0 $spine_out
 
-# scan ports, idle in this mode
-set_input_delay {*}$outside -max 450 [get_ports scan_in*]
+# Scan ports are idle in this mode, but they still carry a bound. The top
+# routes them to the south edge with no station, so they get the shorter
+# budget below and the top the rest.
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 450 [get_ports scan_out*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

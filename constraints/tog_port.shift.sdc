@@ -6,7 +6,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # mode
+# scan shift on in this mode
 set_case_analysis 1 [get_ports scan_en]
+# clock gates and reset bypass open in this mode
 set_case_analysis 1 [get_ports test_mode]
 
 # drive and load
