@@ -1,0 +1,668 @@
+// Verdict tracker: stream table, verified marks, failed and frozen flags, error events.
+// Verdicts and configuration writes are registered at the partition edge. A verdict takes
+// effect in the next cycle, together with data errors and the commit of a configuration
+// write, and it is judged by the entry as it was, so the write applies on top of it. Every
+// stream compares its own mark with the verdict's, which fits lookup and update into one
+// cycle, and while a stream is frozen its mark output holds as the release limit.
+module tog_verdict
+  import tog_pkg::*;
+#(
+  parameter int NUM_STREAMS = 24
+) (
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           test_mode,
+
+  // verdict pins
+  input  logic                           vd_valid,
+  input  logic                           vd_pass,
+  input  logic [1:0]                     vd_class,
+  input  logic [SID_W-1:0]               vd_sid,
+  input  logic [SEQ_W-1:0]               vd_seq,
+
+  // configuration writes
+  input  logic                           cfg_valid,
+  input  logic [STREAM_W-1:0]            cfg_stream,
+  input  logic [10:0]                    cfg_value,
+  output logic                           cfg_done,
+  output logic                           cfg_refused,
+
+  // status
+  output logic [NUM_STREAMS-1:0]         st_busy,
+  output logic [NUM_STREAMS-1:0]         st_trusted_busy,
+  output logic [NUM_STREAMS-1:0]         st_failed,
+  output logic [NUM_STREAMS-1:0]         st_frozen,
+
+  // stream table
+  output logic [NUM_STREAMS-1:0]         tbl_bound,
+  output logic [NUM_STREAMS*SID_W-1:0]   tbl_sid,
+  output logic [NUM_STREAMS-1:0]         tbl_run,
+  output logic [NUM_STREAMS-1:0]         tbl_failed,
+  output logic [NUM_STREAMS-1:0]         tbl_frozen,
+  output logic [NUM_STREAMS-1:0]         seq_clear,
+  input  logic [NUM_STREAMS*3*SEQ_W-1:0] last_seq,
+
+  // TLPs in flight
+  input  logic                           arriving_valid,
+  input  logic [STREAM_W-1:0]            arriving_stream,
+  input  logic                           arriving_trusted,
+  input  logic [NUM_STREAMS-1:0]         held_any,
+  input  logic [NUM_STREAMS-1:0]         held_trusted,
+  output logic [NUM_STREAMS*3*SEQ_W-1:0] mark,
+
+  // data errors
+  input  logic                           dbe_valid,
+  input  logic                           dbe_hit,
+  input  logic [STREAM_W-1:0]            dbe_stream,
+  input  logic [ENTRY_W-1:0]             dbe_entry,
+
+  // error events
+  output logic                           err_valid,
+  input  logic                           err_ready,
+  output logic [2:0]                     err_code,
+  output logic [STREAM_W-1:0]            err_stream,
+  output logic [15:0]                    err_info,
+  output logic                           err_lost,
+
+  output logic                           cnt_unbound,
+  output logic                           cnt_ignored
+);
+
+  localparam int NUM_MARKS = NUM_STREAMS * 3;
+
+  // A stream stays busy for this many cycles after it was last seen arriving, to cover
+  // the lag between its enqueue and the held flags of the scheduler.
+  localparam logic [2:0] GUARD_CYCLES = 3'd4;
+
+  // partition input registers
+  logic                verdict_valid;
+  logic                verdict_pass;
+  logic [1:0]          verdict_class;
+  logic [SID_W-1:0]    verdict_sid;
+  logic [SEQ_W-1:0]    verdict_seq;
+  logic                config_valid;
+  logic [STREAM_W-1:0] config_stream;
+  logic [10:0]         config_value;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_valid <= 1'b0;
+      config_valid <= 1'b0;
+    end else begin
+      verdict_valid <= vd_valid;
+      config_valid <= cfg_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    verdict_pass <= vd_pass;
+    verdict_class <= vd_class;
+    verdict_sid <= vd_sid;
+    verdict_seq <= vd_seq;
+    if (cfg_valid) begin
+      config_stream <= cfg_stream;
+      config_value <= cfg_value;
+    end
+  end
+
+  // state
+  logic [NUM_STREAMS-1:0]            bound;
+  logic [NUM_STREAMS-1:0][SID_W-1:0] sid;
+  logic [NUM_STREAMS-1:0][1:0]       state;
+  logic [NUM_STREAMS-1:0]            run;
+  logic [NUM_STREAMS-1:0]            failed;
+  logic [NUM_STREAMS-1:0]            frozen;
+  logic [NUM_MARKS-1:0][SEQ_W-1:0]   live;
+  logic [NUM_MARKS-1:0][SEQ_W-1:0]   mark_out;
+  logic [NUM_MARKS-1:0][SEQ_W-1:0]   last;
+
+  assign tbl_bound = bound;
+  assign tbl_sid = sid;
+  assign tbl_run = run;
+  assign tbl_failed = failed;
+  assign tbl_frozen = frozen;
+  assign mark = mark_out;
+  assign last = last_seq;
+
+  // verdict lookup
+  logic                   verdict_hit;
+  logic [NUM_STREAMS-1:0] verdict_select;
+  logic [STREAM_W-1:0]    verdict_stream;
+  logic                   verdict_usable;
+  logic [2:0]             verdict_class_hot;
+  logic [NUM_STREAMS-1:0] verdict_ahead;
+  logic [NUM_STREAMS-1:0] pass_stream;
+  logic [NUM_STREAMS-1:0] verdict_fail;
+  logic                   fail_counted;
+
+  tog_sid_lookup #(.NUM_STREAMS(NUM_STREAMS)) u_lookup (
+    .sid(verdict_sid),
+    .tbl_bound(bound),
+    .tbl_sid(sid),
+    .hit(verdict_hit),
+    .select(verdict_select),
+    .stream(verdict_stream)
+  );
+
+  assign verdict_usable = verdict_valid && verdict_class != 2'd3 && verdict_hit;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      verdict_class_hot[c] = verdict_class == 2'(c);
+    end
+  end
+
+  // every stream compares its mark of the verdict's class, zero just after binding
+  logic [NUM_STREAMS-1:0] pending_bind;
+  logic [NUM_STREAMS-1:0] pending_enter;
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      logic [SEQ_W-1:0] class_mark;
+      class_mark = '0;
+      for (int c = 0; c < 3; c++) begin
+        class_mark = class_mark | ({SEQ_W{verdict_class_hot[c]}} & live[s*3 + c]);
+      end
+      if (pending_bind[s])
+        class_mark = '0;
+      verdict_ahead[s] = seq_le(class_mark, verdict_seq);
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      pass_stream[s] = verdict_usable && verdict_pass && verdict_select[s] && verdict_ahead[s];
+      verdict_fail[s] = verdict_usable && !verdict_pass && verdict_select[s] && run[s] && !failed[s];
+    end
+  end
+
+  assign fail_counted = verdict_usable && !verdict_pass && !(|(verdict_select & run & ~failed));
+
+  // data error
+  logic [NUM_STREAMS-1:0] data_fail;
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      data_fail[s] = dbe_valid && dbe_hit && dbe_stream == STREAM_W'(s)
+                     && bound[s] && run[s] && !failed[s] && !verdict_fail[s];
+    end
+  end
+
+  // busy, from the held flags, the TLP arriving and a short guard after it
+  logic [NUM_STREAMS-1:0]      arriving_any;
+  logic [NUM_STREAMS-1:0]      arriving_trust;
+  logic [NUM_STREAMS-1:0][2:0] guard_any;
+  logic [NUM_STREAMS-1:0][2:0] guard_trusted;
+  logic [NUM_STREAMS-1:0]      busy_any;
+  logic [NUM_STREAMS-1:0]      busy_trusted;
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      arriving_any[s] = arriving_valid && arriving_stream == STREAM_W'(s);
+      arriving_trust[s] = arriving_any[s] && arriving_trusted;
+      busy_any[s] = held_any[s] || guard_any[s] != 3'd0 || arriving_any[s];
+      busy_trusted[s] = held_trusted[s] || guard_trusted[s] != 3'd0 || arriving_trust[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (!rst_n)
+        guard_any[s] <= 3'd0;
+      else if (arriving_any[s])
+        guard_any[s] <= GUARD_CYCLES;
+      else if (guard_any[s] != 3'd0)
+        guard_any[s] <= guard_any[s] - 3'd1;
+
+      if (!rst_n)
+        guard_trusted[s] <= 3'd0;
+      else if (arriving_trust[s])
+        guard_trusted[s] <= GUARD_CYCLES;
+      else if (guard_trusted[s] != 3'd0)
+        guard_trusted[s] <= guard_trusted[s] - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_busy <= '0;
+      st_trusted_busy <= '0;
+      st_failed <= '0;
+      st_frozen <= '0;
+    end else begin
+      st_busy <= busy_any;
+      st_trusted_busy <= busy_trusted;
+      st_failed <= failed;
+      st_frozen <= frozen;
+    end
+  end
+
+  // Configuration write, decoded from the entry in the first cycle and taken or
+  // refused in the second. Only one write is in flight, since the next one waits
+  // for cfg_done.
+  logic [NUM_STREAMS-1:0] config_select;
+  logic                   entry_bound;
+  logic [SID_W-1:0]       entry_sid;
+  logic [1:0]             entry_state;
+  logic                   new_bound;
+  logic [SID_W-1:0]       new_sid;
+  logic [1:0]             new_state;
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      config_select[s] = config_valid && config_stream == STREAM_W'(s);
+    end
+  end
+
+  always_comb begin
+    entry_bound = 1'b0;
+    entry_sid = '0;
+    entry_state = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      entry_bound = entry_bound | (config_select[s] & bound[s]);
+      entry_sid = entry_sid | ({SID_W{config_select[s]}} & sid[s]);
+      entry_state = entry_state | ({2{config_select[s]}} & state[s]);
+    end
+  end
+
+  assign new_sid = config_value[7:0];
+  assign new_bound = config_value[8];
+  assign new_state = config_value[10:9];
+
+  logic                   commit_valid;
+  logic [NUM_STREAMS-1:0] commit_select;
+  logic [STREAM_W-1:0]    commit_stream;
+  logic [10:0]            commit_value;
+  logic                   binding;
+  logic                   entering;
+  logic                   leaving;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+      commit_select <= '0;
+    end else begin
+      commit_valid <= config_valid;
+      commit_select <= config_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_valid) begin
+      commit_stream <= config_stream;
+      commit_value <= config_value;
+      binding <= (new_bound != entry_bound) || (entry_bound && new_bound && new_sid != entry_sid);
+      entering <= new_state == STATE_RUN && entry_state != STATE_RUN;
+      leaving <= entry_state == STATE_RUN && new_state != STATE_RUN;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cfg_valid && (config_valid || commit_valid)))
+        else $error("configuration write before the previous one was done");
+    end
+  end
+`endif
+
+  // commit
+  logic commit_in_range;
+  logic entry_failed;
+  logic entry_busy_any;
+  logic entry_busy_trusted;
+  logic refused;
+  logic accepted;
+
+  assign commit_in_range = |commit_select;
+
+  always_comb begin
+    entry_failed = 1'b0;
+    entry_busy_any = 1'b0;
+    entry_busy_trusted = 1'b0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      entry_failed = entry_failed | (commit_select[s] & (failed[s] | verdict_fail[s] | data_fail[s]));
+      entry_busy_any = entry_busy_any | (commit_select[s] & busy_any[s]);
+      entry_busy_trusted = entry_busy_trusted | (commit_select[s] & busy_trusted[s]);
+    end
+  end
+
+  // A write is taken or refused whole, and leaving RUN alone is never refused.
+  assign refused = commit_in_range && ((binding && entry_busy_any) || (entering && entry_busy_trusted));
+  assign accepted = commit_in_range && !refused;
+
+  logic [NUM_STREAMS-1:0] write_stream;
+  logic [NUM_STREAMS-1:0] bind_stream;
+  logic [NUM_STREAMS-1:0] enter_stream;
+  logic [NUM_STREAMS-1:0] leave_stream;
+
+  assign write_stream = {NUM_STREAMS{accepted}} & commit_select;
+  assign bind_stream = {NUM_STREAMS{binding}} & write_stream;
+  assign enter_stream = {NUM_STREAMS{entering}} & write_stream;
+  assign leave_stream = {NUM_STREAMS{leaving}} & write_stream;
+
+  // The marks follow a taken write one cycle after the table, so the refusal rule stays
+  // off their path. The table already holds the new entry then, and the release limit
+  // only trails by that cycle.
+  logic [2:0][SEQ_W-1:0] entry_live;
+  logic [2:0][SEQ_W-1:0] entry_last;
+  logic [2:0]            last_ahead;
+  logic [2:0]            seq_over_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_bind <= '0;
+      pending_enter <= '0;
+    end else begin
+      pending_bind <= bind_stream;
+      pending_enter <= enter_stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      entry_last <= '0;
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        for (int c = 0; c < 3; c++) begin
+          if (commit_select[s])
+            entry_last[c] <= last[s*3 + c];
+        end
+      end
+    end
+  end
+
+  // on entering RUN each mark moves up to the last number assigned
+  always_comb begin
+    entry_live = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        entry_live[c] = entry_live[c] | ({SEQ_W{pending_enter[s]}} & live[s*3 + c]);
+      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      last_ahead[c] = seq_le(entry_live[c], entry_last[c]);
+      seq_over_last[c] = seq_le(entry_last[c], verdict_seq);
+    end
+  end
+
+  // stream state
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (!rst_n) begin
+        bound[s] <= 1'b0;
+        state[s] <= STATE_UNLOCKED;
+        run[s] <= 1'b0;
+        failed[s] <= 1'b0;
+        frozen[s] <= 1'b0;
+        seq_clear[s] <= 1'b0;
+      end else begin
+        if (write_stream[s]) begin
+          bound[s] <= commit_value[8];
+          state[s] <= commit_value[10:9];
+          run[s] <= commit_value[10:9] == STATE_RUN;
+        end
+        if (bind_stream[s] || enter_stream[s])
+          failed[s] <= 1'b0;
+        else if (verdict_fail[s] || data_fail[s])
+          failed[s] <= 1'b1;
+        if (enter_stream[s])
+          frozen[s] <= 1'b0;
+        else if (bind_stream[s])
+          frozen[s] <= leave_stream[s];
+        else if (verdict_fail[s] || data_fail[s] || leave_stream[s])
+          frozen[s] <= 1'b1;
+        seq_clear[s] <= bind_stream[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (write_stream[s])
+        sid[s] <= commit_value[7:0];
+    end
+  end
+
+  // The marks clear from a registered copy of the reset, which keeps the late reset
+  // input off the clock gate enables. They clear one cycle into the reset and stay
+  // clear for one cycle after it, while every stream is unbound.
+  logic clear_marks;
+
+  always_ff @(posedge clk) begin
+    clear_marks <= !rst_n;
+  end
+
+  // marks, one gated group per stream
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_marks
+    logic                  update;
+    logic                  mark_load;
+    logic [2:0][SEQ_W-1:0] live_next;
+    logic                  live_clk;
+    logic                  mark_clk;
+
+    // while frozen the mark output holds the limit
+    assign update = clear_marks || pending_bind[s] || pending_enter[s] || pass_stream[s];
+    assign mark_load = clear_marks || pending_bind[s] || (update && !frozen[s]);
+
+    always_comb begin
+      for (int c = 0; c < 3; c++) begin
+        if (clear_marks)
+          live_next[c] = '0;
+        else if (pending_bind[s])
+          live_next[c] = (pass_stream[s] && verdict_class_hot[c]) ? verdict_seq : '0;
+        else if (pending_enter[s] && pass_stream[s] && verdict_class_hot[c])
+          live_next[c] = seq_over_last[c] ? verdict_seq : entry_last[c];
+        else if (pending_enter[s])
+          live_next[c] = last_ahead[c] ? entry_last[c] : live[s*3 + c];
+        else if (pass_stream[s] && verdict_class_hot[c])
+          live_next[c] = verdict_seq;
+        else
+          live_next[c] = live[s*3 + c];
+      end
+    end
+
+    tog_clock_gate u_cg_live (
+      .clk(clk),
+      .enable(update),
+      .test_mode(test_mode),
+      .gated_clk(live_clk)
+    );
+
+    tog_clock_gate u_cg_mark (
+      .clk(clk),
+      .enable(mark_load),
+      .test_mode(test_mode),
+      .gated_clk(mark_clk)
+    );
+
+    logic [2:0][SEQ_W-1:0] live_q;
+    logic [2:0][SEQ_W-1:0] mark_q;
+
+    always_ff @(posedge live_clk) begin
+      live_q <= live_next;
+    end
+
+    // binding together with leaving RUN sets the limits to zero
+    always_ff @(posedge mark_clk) begin
+      mark_q <= (pending_bind[s] && frozen[s]) ? '0 : live_next;
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_class
+      assign live[s*3 + c] = live_q[c];
+      assign mark_out[s*3 + c] = mark_q[c];
+    end
+  end
+
+  // acknowledge and counted events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_done <= 1'b0;
+      cfg_refused <= 1'b0;
+      cnt_unbound <= 1'b0;
+      cnt_ignored <= 1'b0;
+    end else begin
+      cfg_done <= commit_valid;
+      cfg_refused <= refused;
+      cnt_unbound <= verdict_valid && (verdict_class == 2'd3 || !verdict_hit);
+      cnt_ignored <= fail_counted;
+    end
+  end
+
+  // events of this cycle: the write taken or refused in the previous one, verdict, data error
+  logic [2:0]                   event_valid;
+  logic [2:0][2:0]              event_code;
+  logic [2:0][STREAM_W-1:0]     event_stream;
+  logic [2:0][15:0]             event_info;
+  logic                         config_event;
+  logic                         config_refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      config_event <= 1'b0;
+    else
+      config_event <= refused || (accepted && leaving && !entry_failed);
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_valid)
+      config_refused <= refused;
+  end
+
+  assign event_valid[0] = config_event;
+  assign event_code[0] = config_refused ? ERR_REFUSED : ERR_LEAVE;
+  assign event_stream[0] = commit_stream;
+  assign event_info[0] = config_refused ? 16'(commit_value) : 16'd0;
+
+  assign event_valid[1] = |verdict_fail;
+  assign event_code[1] = ERR_FAIL;
+  assign event_stream[1] = verdict_stream;
+  assign event_info[1] = verdict_seq;
+
+  assign event_valid[2] = dbe_valid;
+  assign event_code[2] = ERR_DBE;
+  assign event_stream[2] = dbe_hit ? dbe_stream : '0;
+  assign event_info[2] = 16'(dbe_entry);
+
+  // Event queue, entry 0 is the oldest and drives the outputs. The take is registered
+  // because err_ready arrives late, so err_valid drops for one cycle after each take
+  // while the queue moves up.
+  localparam int FIFO_DEPTH = 8;
+
+  typedef struct packed {
+    logic [2:0]          code;
+    logic [STREAM_W-1:0] stream;
+    logic [15:0]         info;
+  } event_t;
+
+  event_t [FIFO_DEPTH-1:0] fifo_entry;
+  logic [3:0]              fifo_count;
+  logic                    taken;
+  logic                    fifo_pop;
+  logic [2:0][3:0]         slot;
+  logic [3:0]              event_count;
+  logic [3:0]              total;
+  logic [3:0]              kept_total;
+  logic [3:0]              count_next;
+  logic [1:0]              lost_now;
+  logic [2:0]              lost_pending;
+  logic [3:0]              lost_total;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+      err_valid <= 1'b0;
+    end else begin
+      taken <= err_valid && err_ready;
+      err_valid <= !(err_valid && err_ready) && count_next != 4'd0;
+    end
+  end
+
+  assign fifo_pop = taken;
+
+  // new events line up behind the stored ones, and a pop shifts the line down by one
+  event_t [FIFO_DEPTH:0]   line_entry;
+  logic [FIFO_DEPTH-1:0]   line_new;
+
+  always_comb begin
+    slot[0] = fifo_count;
+    slot[1] = 4'(fifo_count + 4'(event_valid[0]));
+    slot[2] = 4'(fifo_count + 4'(event_valid[0]) + 4'(event_valid[1]));
+    event_count = 4'(4'(event_valid[0]) + 4'(event_valid[1]) + 4'(event_valid[2]));
+    total = 4'(fifo_count + event_count);
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      line_entry[i] = fifo_entry[i];
+      line_new[i] = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        if (event_valid[k] && slot[k] == 4'(i)) begin
+          line_entry[i] = '{code: event_code[k], stream: event_stream[k], info: event_info[k]};
+          line_new[i] = 1'b1;
+        end
+      end
+    end
+    line_entry[FIFO_DEPTH] = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (event_valid[k] && slot[k] == 4'(FIFO_DEPTH))
+        line_entry[FIFO_DEPTH] = '{code: event_code[k], stream: event_stream[k], info: event_info[k]};
+    end
+  end
+
+  // what stays once the line is cut to the depth after the pop
+  always_comb begin
+    if (total > 4'(FIFO_DEPTH) + 4'(fifo_pop)) begin
+      kept_total = 4'(FIFO_DEPTH) + 4'(fifo_pop);
+      lost_now = 2'(total - 4'(FIFO_DEPTH) - 4'(fifo_pop));
+    end else begin
+      kept_total = total;
+      lost_now = 2'd0;
+    end
+    count_next = 4'(kept_total - 4'(fifo_pop));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fifo_count <= 4'd0;
+    else
+      fifo_count <= count_next;
+  end
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    logic   entry_clk;
+    event_t entry_q;
+
+    tog_clock_gate u_cg (
+      .clk(clk),
+      .enable(fifo_pop || line_new[i]),
+      .test_mode(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= fifo_pop ? line_entry[i + 1] : line_entry[i];
+    end
+
+    assign fifo_entry[i] = entry_q;
+  end
+
+  assign err_code = fifo_entry[0].code;
+  assign err_stream = fifo_entry[0].stream;
+  assign err_info = fifo_entry[0].info;
+
+  // lost events leave one pulse a cycle
+  assign lost_total = 4'(lost_pending) + 4'(lost_now);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_pending <= 3'd0;
+      err_lost <= 1'b0;
+    end else begin
+      err_lost <= lost_total != 4'd0;
+      if (lost_total == 4'd0)
+        lost_pending <= 3'd0;
+      else if (lost_total > 4'd7)
+        lost_pending <= 3'd7;
+      else
+        lost_pending <= 3'(lost_total - 4'd1);
+    end
+  end
+
+endmodule
