@@ -39,8 +39,13 @@ set link_out [get_ports {ig_ready eg_valid eg_sop eg_eop eg_t eg_sid* eg_hdr* eg
 set_output_delay {*}$outside -max 450 $link_out
 set_output_delay {*}$outside -min 0 $link_out
 
+# The top retimes the core reset in a register beside this pin, so the reset
+# gets a short budget and the partition most of the period for its fan-out.
+set_input_delay {*}$outside -max 150 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
 # configuration, status and error log toward the spine
-set spine_in [get_ports {rst_n cfg_valid cfg_stream* cfg_value* cfg_inject cfg_inject_kind* cfg_inject_beat* err_ready}]
+set spine_in [get_ports {cfg_valid cfg_stream* cfg_value* cfg_inject cfg_inject_kind* cfg_inject_beat* err_ready}]
 set_input_delay {*}$outside -max 450 $spine_in
 set_input_delay {*}$outside -min 0 $spine_in
 set spine_out [get_ports {cfg_done cfg_refused st_* err_valid err_code* err_stream* err_info* err_lost cnt_*}]

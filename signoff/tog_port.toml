@@ -21,11 +21,27 @@ name = "shift"
 sdc = ["constraints/tog_port.shift.sdc"]
 
 # Partition budgets: the top's stations get the rest of the period for the wire
-# to the partition's pins.
+# to the partition's pins. The top retimes the reset beside its pin, and the scan
+# ports cross the die to the south edge with no station.
 [[timing.port]]
-name = "*"
+name = ["ig_*", "eg_*", "vd_*", "cfg_*", "st_*", "err_*", "cnt_*"]
+modes = ["func"]
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
