@@ -2,7 +2,7 @@
 module tog_port
   import tog_pkg::*;
 #(
-  parameter int NUM_STREAMS = 24
+  parameter int NUM_STREAMS = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
