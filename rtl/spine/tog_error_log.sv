@@ -47,76 +47,152 @@ module tog_error_log
     );
   end
 
-  // round robin, starting after the last winner
-  logic [1:0] last_q;
-  logic [3:0] grant;
-  logic [1:0] winner;
-
-  always_comb begin
-    grant = '0;
-    winner = last_q;
-    for (int offset = 4; offset >= 1; offset--) begin
-      if (station_valid[2'(last_q + 2'(offset))]) begin
-        grant = '0;
-        grant[2'(last_q + 2'(offset))] = 1'b1;
-        winner = 2'(last_q + 2'(offset));
+  // round robin, starting after the last winner, with the winner held one-hot
+  function automatic logic [3:0] pick(input logic [3:0] valid, input logic [3:0] last);
+    logic [3:0] result;
+    logic       ahead;
+    result = '0;
+    for (int p = 0; p < 4; p++) begin
+      for (int l = 0; l < 4; l++) begin
+        ahead = 1'b0;
+        for (int offset = 1; offset < 4; offset++) begin
+          if (offset <= (p - l + 3) % 4)
+            ahead = ahead | valid[(l + offset) % 4];
+        end
+        result[p] = result[p] | (last[l] & valid[p] & ~ahead);
       end
     end
+    return result;
+  endfunction
+
+  logic [3:0] last_q;
+  logic [3:0] grant;
+
+  assign grant = pick(station_valid, last_q);
+  assign station_ready = grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_q <= 4'b0001;
+    else if (|station_valid)
+      last_q <= grant;
   end
 
-  assign station_ready = grant;
+  // The entry word is formed a cycle after the grant, from copies of the four station
+  // outputs, so that the grant drives only the stations' ready and a few flops.
+  logic [3:0]         granted_q;
+  logic [EVENT_W-1:0] station_copy_q [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      granted_q <= '0;
+    else
+      granted_q <= grant;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++)
+      station_copy_q[p] <= station_event[p];
+  end
 
   // entry word of the winner
   logic        event_valid_q;
+  logic [31:0] event_word;
   logic [31:0] event_q;
-  logic [2:0]  event_code;
+  logic [2:0]  event_code_q;
 
+  always_comb begin
+    event_word = '0;
+    for (int p = 0; p < 4; p++) begin
+      event_word = event_word | ({32{granted_q[p]}} & {station_copy_q[p][EVENT_W-1 -: 3],
+                                                       2'(p),
+                                                       station_copy_q[p][16 +: STREAM_W],
+                                                       6'd0,
+                                                       station_copy_q[p][15:0]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      event_valid_q <= 1'b0;
+    else
+      event_valid_q <= |granted_q;
+  end
+
+  // The code has its own copy for the status bits, as event_q fans out to every entry.
+  always_ff @(posedge clk) begin
+    event_q <= event_word;
+    event_code_q <= event_word[31:29];
+  end
+
+  // FIFO pointers, with empty and full registered beside the count. The read pointer is
+  // one-hot, and each group of eight of its bits has its own copies of the pop and of the
+  // fill flag, so that no pop enable drives more than eight of them.
+  localparam int GROUPS = DEPTH / 8;
+
+  logic [5:0]        write_ptr_q;
+  logic [DEPTH-1:0]  read_select_q;
+  logic [6:0]        count_q;
+  logic              empty_q;
+  logic              full_q;
+  logic [GROUPS-1:0] holding_q;
+  logic              pop_q;
+  logic [GROUPS-1:0] pop_copy_q;
+  logic              pop_now;
+  logic              push_now;
+  logic              dropped;
+  logic              grow;
+  logic              shrink;
+
+  // The pop is registered here once for the count and once for each group of the pointer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      event_valid_q <= 1'b0;
-      last_q <= '0;
+      pop_q <= 1'b0;
+      pop_copy_q <= '0;
     end else begin
-      event_valid_q <= |station_valid;
-      if (|station_valid)
-        last_q <= winner;
+      pop_q <= pop;
+      pop_copy_q <= {GROUPS{pop}};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|station_valid) begin
-      event_q <= {station_event[winner][EVENT_W-1 -: 3],
-                  winner,
-                  station_event[winner][16 +: STREAM_W],
-                  6'd0,
-                  station_event[winner][15:0]};
-    end
-  end
-
-  assign event_code = event_q[31:29];
-
-  // FIFO pointers
-  logic [5:0]  write_ptr_q;
-  logic [5:0]  read_ptr_q;
-  logic [6:0]  count_q;
-  logic        pop_now;
-  logic        push_now;
-  logic        dropped;
-
-  assign pop_now = pop && count_q != '0;
-  assign push_now = event_valid_q && (count_q != 7'(DEPTH) || pop_now);
+  assign pop_now = pop_q && !empty_q;
+  assign push_now = event_valid_q && (!full_q || pop_now);
   assign dropped = event_valid_q && !push_now;
+  assign grow = event_valid_q && !full_q && !pop_now;
+  assign shrink = pop_now && !event_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
-      read_ptr_q <= '0;
       count_q <= '0;
+      empty_q <= 1'b1;
+      full_q <= 1'b0;
+      holding_q <= '0;
     end else begin
       if (push_now)
         write_ptr_q <= write_ptr_q + 6'd1;
-      if (pop_now)
-        read_ptr_q <= read_ptr_q + 6'd1;
-      count_q <= count_q + 7'(push_now) - 7'(pop_now);
+      if (grow) begin
+        count_q <= count_q + 7'd1;
+        empty_q <= 1'b0;
+        full_q <= count_q == 7'(DEPTH - 1);
+        holding_q <= '1;
+      end else if (shrink) begin
+        count_q <= count_q - 7'd1;
+        empty_q <= count_q == 7'd1;
+        full_q <= 1'b0;
+        holding_q <= {GROUPS{count_q != 7'd1}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 8 * g; i < 8 * g + 8; i++) begin
+        if (!rst_n)
+          read_select_q[i] <= i == 0;
+        else if (pop_copy_q[g] && holding_q[g])
+          read_select_q[i] <= read_select_q[(i + DEPTH - 1) % DEPTH];
+      end
     end
   end
 
@@ -141,24 +217,54 @@ module tog_error_log
     assign entry[i] = word_q;
   end
 
-  // oldest entry, one cycle behind the pointers
+  // oldest entry, two cycles behind the pointers: eight groups of eight, then the groups
+  logic [31:0] group_word [GROUPS];
+  logic [31:0] group_q [GROUPS];
+  logic        filled_q;
+  logic [31:0] head_word;
   logic [31:0] head_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      head_q <= '0;
-    else if (count_q == '0)
-      head_q <= '0;
-    else
-      head_q <= entry[read_ptr_q];
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_word[g] = '0;
+      for (int i = 0; i < 8; i++)
+        group_word[g] = group_word[g] | ({32{read_select_q[8*g+i]}} & entry[8*g+i]);
+    end
   end
 
-  // lost events, saturating, with each cycle's count registered before the add
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++)
+      group_q[g] <= group_word[g];
+  end
+
+  always_comb begin
+    head_word = '0;
+    for (int g = 0; g < GROUPS; g++)
+      head_word = head_word | group_q[g];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled_q <= 1'b0;
+      head_q <= '0;
+    end else begin
+      filled_q <= !empty_q;
+      head_q <= filled_q ? head_word : '0;
+    end
+  end
+
+  // Lost events, saturating. Each cycle's count is registered before the add. The low byte
+  // adds it and registers its carry, which the high byte adds a cycle later, so the count
+  // is read with the low byte delayed by one cycle to match.
   logic [3:0]  lost_pulse_q;
   logic        dropped_q;
   logic [2:0]  lost_step_q;
-  logic [16:0] lost_sum;
-  logic [15:0] lost_q;
+  logic [8:0]  lost_low_sum;
+  logic [7:0]  lost_low_q;
+  logic [7:0]  lost_low_late_q;
+  logic        lost_carry_q;
+  logic [7:0]  lost_high_q;
+  logic        lost_full_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,15 +278,23 @@ module tog_error_log
     end
   end
 
-  assign lost_sum = {1'b0, lost_q} + 17'(lost_step_q);
+  assign lost_low_sum = {1'b0, lost_low_q} + 9'(lost_step_q);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      lost_q <= '0;
-    else if (lost_sum[16])
-      lost_q <= '1;
-    else
-      lost_q <= lost_sum[15:0];
+    if (!rst_n) begin
+      lost_low_q <= '0;
+      lost_low_late_q <= '0;
+      lost_carry_q <= 1'b0;
+      lost_high_q <= '0;
+      lost_full_q <= 1'b0;
+    end else begin
+      lost_low_q <= lost_low_sum[7:0];
+      lost_low_late_q <= lost_low_q;
+      lost_carry_q <= lost_low_sum[8];
+      lost_high_q <= lost_high_q + 8'(lost_carry_q);
+      if (lost_carry_q && lost_high_q == 8'hFF)
+        lost_full_q <= 1'b1;
+    end
   end
 
   // status bits per logged code, and overflow
@@ -190,16 +304,16 @@ module tog_error_log
     if (!rst_n) begin
       status_q <= '0;
     end else begin
-      status_q[0] <= event_valid_q && event_code == ERR_FAIL;
-      status_q[1] <= event_valid_q && event_code == ERR_LEAVE;
-      status_q[2] <= event_valid_q && event_code == ERR_DBE;
-      status_q[3] <= event_valid_q && event_code == ERR_REFUSED;
+      status_q[0] <= event_valid_q && event_code_q == ERR_FAIL;
+      status_q[1] <= event_valid_q && event_code_q == ERR_LEAVE;
+      status_q[2] <= event_valid_q && event_code_q == ERR_DBE;
+      status_q[3] <= event_valid_q && event_code_q == ERR_REFUSED;
       status_q[4] <= dropped || |err_lost;
     end
   end
 
   assign count = count_q;
-  assign lost = lost_q;
+  assign lost = {lost_high_q, lost_low_late_q} | {16{lost_full_q}};
   assign head = head_q;
   assign status_set = status_q;
 

@@ -62,6 +62,7 @@ module tog_reg_bridge (
   core_state_t core_state_q;
   logic        acknowledge_q;
   logic        armed_q;
+  logic        load_q;
   logic        acc_valid_q;
   logic        acc_we_q;
   logic [31:0] acc_addr_q;
@@ -176,19 +177,22 @@ module tog_reg_bridge (
 
   // The register file may still be finishing an access that a register reset cut off.
   // A new access waits for it, and the old one's done pulse finds the half idle.
-  assign issue = (core_state_q == CORE_IDLE) & armed_q & request_seen & ~acc_busy & ~acc_valid_q;
+  assign issue = (core_state_q == CORE_IDLE) & armed_q & request_seen & ~acc_busy & ~load_q & ~acc_valid_q;
 
-  // command into the core, sampled once the request level is seen
+  // Command into the core, sampled once the request level is seen. It is loaded a cycle
+  // after the issue, from a flop, because the load enable reaches every command bit.
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (load_q) begin
       acc_we_q <= hold_we_q;
       acc_addr_q <= hold_addr_q;
       acc_wdata_q <= hold_wdata_q;
     end
   end
 
+  // The data is taken with every done pulse. A late pulse, from an access that a register
+  // reset cut off, comes before the next issue, so the next access always writes over it.
   always_ff @(posedge clk) begin
-    if (acc_done && core_state_q == CORE_ACCESS)
+    if (acc_done)
       answer_q <= acc_rdata;
   end
 
@@ -196,9 +200,11 @@ module tog_reg_bridge (
     if (!core_handshake_rst_n) begin
       core_state_q <= CORE_IDLE;
       acknowledge_q <= 1'b0;
+      load_q <= 1'b0;
       acc_valid_q <= 1'b0;
     end else begin
-      acc_valid_q <= issue;
+      load_q <= issue;
+      acc_valid_q <= load_q;
       case (core_state_q)
         CORE_IDLE: begin
           if (issue)

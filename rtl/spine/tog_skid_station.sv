@@ -22,6 +22,7 @@ module tog_skid_station #(
   logic             main_valid_q;
   logic [WIDTH-1:0] main_n_q;
   logic             skid_valid_q;
+  logic             skid_select_q;
   logic [WIDTH-1:0] skid_q;
   logic             ready_q;
 
@@ -43,15 +44,18 @@ module tog_skid_station #(
   assign main_valid_d = main_valid_q ? (~out_ready | skid_valid_q | take) : take;
   assign skid_valid_d = skid_valid_q ? ~main_free : skid_load;
 
-  // control state
+  // Control state. The skid entry's valid has a second copy that only steers the output
+  // entry's input, so the control logic does not wait on a net that reaches every data bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
+      skid_select_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       main_valid_q <= main_valid_d;
       skid_valid_q <= skid_valid_d;
+      skid_select_q <= skid_valid_d;
       ready_q <= ~skid_valid_d;
     end
   end
@@ -74,7 +78,7 @@ module tog_skid_station #(
   // The output entry holds its beat inverted. The kit's flops have only a QN output, and
   // this polarity lets synthesis drop most of the inverters behind the two entries.
   always_ff @(posedge main_clk) begin
-    main_n_q <= ~(skid_valid_q ? skid_q : in_data);
+    main_n_q <= ~(skid_select_q ? skid_q : in_data);
   end
 
   always_ff @(posedge skid_clk) begin
