@@ -60,8 +60,9 @@ First review
      - A lock-state write waiting for a TLP boundary deadlocks a full buffer; a
        purge through the release path waits for egress ready.
      - high
-     - Writes apply at once; a trusted TLP still arriving is dropped at its
-       ``eop``; a discard engine that never waits for egress.
+     - Writes apply at once; a trusted TLP still arriving is judged against the
+       limit once its ``eop`` is taken; a discard engine that never waits for
+       egress.
      - bench ``purge``; pipeline model
    * - DR-7
      - The spine was sized for the southern buses only.

@@ -40,7 +40,9 @@ Clocks and resets
 
 Each reset pin is synchronized into both clock domains. A reset is in effect in a
 domain from the moment its pin falls until the second rising edge of that
-domain's clock after the pin rises.
+domain's clock after the pin rises. Every output pin is driven from a flip-flop,
+so it shows the reset from the first rising edge of its own clock after the pin
+falls.
 
 Reset of the core alone
    Every TLP held in the block is lost, and the stream tables, marks, counters,
@@ -141,7 +143,9 @@ Trust
    A TLP is trusted when ``t`` is set, its ``sid`` matches a bound stream of that
    port and the stream's state is RUN. It is untrusted otherwise. A TLP with
    ``t`` set on a bound stream in RUN whose failed flag is set is discarded at
-   ingress and counted. The trust of a TLP is decided from the stream table as it
+   ingress and counted, and it still takes its sequence number, because the IDE
+   engine counts it. When two entries are bound to one ``sid``, the lower entry
+   index is used, for TLPs and verdicts alike. The trust of a TLP is decided from the stream table as it
    stands on its ``sop`` beat.
 
 Sequence numbers
@@ -263,13 +267,15 @@ Leaving RUN
    accepted and takes effect at once: the stream is frozen and purged as after a
    fail, and the event is logged with its own code. If the failed flag is already
    set, the stream is already frozen, and nothing more is logged. A trusted TLP of
-   the stream still arriving when the stream leaves RUN or fails is discarded at
-   its ``eop`` beat.
+   the stream still arriving when the stream leaves RUN or fails is treated like
+   the held ones once its ``eop`` beat is taken: it leaves if its number is at or
+   below the limit of its class and is discarded otherwise.
 
 Other writes change the stored state and have no other effect. A write takes
 effect for the tagging of TLPs at the next ``sop`` beat, and for verdicts from the
-next cycle. A refused write leaves the entry as it was, is acknowledged normally
-and is logged. A configuration write and a TLP of its stream in one cycle: the TLP
+next cycle. A write is taken or refused whole, so a write that both leaves RUN
+and rebinds a busy stream is refused. A refused write leaves the entry as it was,
+is acknowledged normally and is logged. A configuration write and a TLP of its stream in one cycle: the TLP
 is tagged with the old entry when its ``sop`` beat is taken in that cycle, and with
 the new one otherwise.
 
@@ -284,8 +290,9 @@ Payload beats carry SEC-DED codes. A single-bit error is corrected and counted.
 A double-bit error in the first beat of a TLP sets the header's EP bit
 (``hdr[110]``) on egress. In a later beat the header has already left, and the
 link has no poison signal, so the beat leaves as read. Both cases are logged with
-the port, stream and payload entry, and if the TLP's stream is bound and in RUN,
-the stream fails as after a MAC fail. This is a limit of the link that the gate
+the port, stream and payload entry, and if the TLP's stream is bound, in RUN and
+not failed, the stream fails as after a MAC fail. That failure is logged once, as
+the double-bit error. This is a limit of the link that the gate
 cannot remove.
 
 Register port

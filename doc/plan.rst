@@ -152,8 +152,11 @@ A queue head is eligible to leave when it is untrusted, or when it is trusted an
   is held.
 
 A trusted head is eligible for discard instead when its stream is frozen and its
-number is above the limit of its class, or when it was marked for dropping at
-its ``eop``.
+number is above the limit of its class. A trusted TLP that was still arriving
+when its stream froze is stored and judged the same way. An earlier design
+dropped it at its ``eop``, and because the freeze reaches the tagger a few cycles
+after the verdict reaches the pins, that also dropped covered TLPs whose ``eop``
+had been taken at the pins before the fail.
 
 The FIFO rule (DR-9) works on positions. The FIFO counts its appends and pops
 modulo 512, which is more than twice its largest occupancy of 256. Each stream
@@ -167,7 +170,9 @@ an untrusted flow of 0.4 TLPs a cycle the distance passed half the range during 
 the occupied-range test a position can only look occupied again after 512 more
 appends, and then only until that newer entry leaves, which untrusted entries
 always do. Once a head or next register has seen the rule hold, it keeps that
-result.
+result. The rule also holds when the stream has no untrusted TLP left in the FIFO,
+which clears a descriptor whose recorded position was overtaken while it waited
+in the link store.
 
 Trusted TLPs of one queue leave in order, posted TLPs never wait for non-posted
 or completion TLPs, and untrusted TLPs may pass held trusted ones.
@@ -186,16 +191,18 @@ cycle in two registered levels, groups of eight and then the groups (DR-2). Each
 queue counts its picks in flight, from 0 to 2. It requests with no pick in flight
 when its head is eligible, and with one in flight when its next descriptor is
 eligible, so one queue can send a TLP every cycle and is never granted twice for
-one head. A level-1 pick raises the count, a loss at level 2 lowers it, and the
-grant pops the head. An append and a pop that meet on a one-entry queue are
-bypassed, so the new descriptor lands in the head or next register and is never
-lost.
+one head. A level-1 pick raises the count and the grant pops the head. A group
+winner that loses at level 2 stays in its register until it is granted, because
+dropping it lets a fixed pattern of requests starve one group. It is dropped, and
+its count lowered, only when its grant queue is full and its group has a request
+of the other kind, so that a release held by egress back-pressure never blocks a
+discard. An append and a pop that meet on a one-entry queue are bypassed, so the
+new descriptor lands in the head or next register and is never lost.
 
-Granted TLPs go into a release queue or a discard queue by their kind. Release
-requests are made only while the release queue has room for all that is in
-flight, and discard requests likewise, so a release that waits for egress credit
-never blocks a discard. The read engine takes one TLP at a time and issues one
-beat a cycle while the egress buffer has credit: the header and the first
+Granted TLPs go into a four-entry release queue or discard queue by their kind.
+Requests of a kind are made, and granted, only while its queue holds two or
+fewer, which leaves room for the picks in flight. The read engine takes one TLP at a time and issues one
+beat a cycle while the seven-entry egress buffer has credit: the header and the first
 payload entry in the first cycle, because the head's first entry is held in
 flip-flops, and then each next entry from the link array. The discard engine frees
 one entry a cycle without reading the banks and never waits for egress ready
