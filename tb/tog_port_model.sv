@@ -285,8 +285,9 @@ class tog_port_model;
     end
   endfunction
 
-  // Freeze on a fail or on leaving RUN. A TLP whose eop came after the fail was presented may be
-  // counted as discarded at ingress or by the purge.
+  // Freeze on a fail or on leaving RUN. A TLP still arriving is judged against the limit at its
+  // eop, and a discard whose eop came after the fail was presented may be counted at ingress or
+  // by the purge.
   function void freeze(int e, longint presented);
     bit touched;
     int q;
@@ -315,11 +316,9 @@ class tog_port_model;
           else
             discards_purge++;
         end
-        else if (x.status == tog_tlp::ARRIVING) begin
-          if (x.frozen_ok)
-            x.may_discard = 1'b1;
-          else
-            x.discard_at_eop = 1'b1;
+        else if (x.status == tog_tlp::ARRIVING && !x.frozen_ok) begin
+          // judged against the limit once its eop is taken
+          x.discard_at_eop = 1'b1;
         end
       end
     end
@@ -444,10 +443,8 @@ class tog_port_model;
     e = tlp.entry;
     if (tlp.trusted && !tlp.frozen && st_pending[e] && st_state[e] == RUN &&
         st_pending_value[e][10:9] != RUN) begin
-      // held and purged, or discarded at its eop
-      if (seq_le(tlp.seq, st_mark[e][tlp.cls]))
-        tlp.may_discard = 1'b1;
-      else
+      // A covered TLP stays covered by the limit that the pending write will take.
+      if (!seq_le(tlp.seq, st_mark[e][tlp.cls]))
         tlp.discard_at_eop = 1'b1;
     end
     if (tlp.trusted && tlp.discard_at_eop) begin
@@ -458,12 +455,6 @@ class tog_port_model;
     end
     if (tlp.status == tog_tlp::ARRIVING)
       tlp.status = tog_tlp::HELD;
-  endfunction
-
-  function void resolve_discard(tog_tlp x);
-    x.status = tog_tlp::DISCARDED;
-    x.done_cycle = now;
-    discards_either++;
   endfunction
 
   // egress, with the TLP that a sop header names
@@ -614,10 +605,6 @@ class tog_port_model;
       if (x.done()) begin
         void'(class_q[q].pop_front());
       end
-      else if (x.may_discard) begin
-        resolve_discard(x);
-        void'(class_q[q].pop_front());
-      end
       else begin
         break;
       end
@@ -654,11 +641,8 @@ class tog_port_model;
                        x.describe()));
       end
       else if (tlp.cls != tog_tlp::POSTED && x.cls == tog_tlp::POSTED) begin
-        if (x.may_discard)
-          resolve_discard(x);
-        else
-          fail($sformatf("trusted %s left ahead of the older posted %s of its stream", tlp.describe(),
-                         x.describe()));
+        fail($sformatf("trusted %s left ahead of the older posted %s of its stream", tlp.describe(),
+                       x.describe()));
       end
     end
     if (sid_q[key].size() > 256)
@@ -711,8 +695,6 @@ class tog_port_model;
         must = 1'b1;
       end
       else begin
-        if (x.may_discard && x.status != tog_tlp::DELIVERED && x.status != tog_tlp::LEAVING)
-          continue;
         e = x.entry;
         if (x.frozen)
           ok = x.frozen_ok;
@@ -743,10 +725,6 @@ class tog_port_model;
     void'(owed(1'b1));
     if (open_out != null)
       fail($sformatf("%s still leaving at the end", open_out.describe()));
-    foreach (all[i]) begin
-      if (all[i].may_discard && all[i].status == tog_tlp::HELD)
-        resolve_discard(all[i]);
-    end
   endfunction
 
   // busy, certain or possible
@@ -923,9 +901,6 @@ class tog_port_model;
   // counters at a quiet point
   function void check_counters(int unsigned value [6]);
     int unsigned either;
-    foreach (all[i])
-      if (all[i].may_discard && all[i].status == tog_tlp::HELD)
-        resolve_discard(all[i]);
     for (int k = 0; k < 6; k++) begin
       if (k == 3 || k == 5)
         continue;

@@ -66,7 +66,6 @@ class tog_tlp;
   logic frozen;
   logic frozen_ok;
   logic discard_at_eop;
-  logic may_discard;
 
   // injected error (0 none, 1 single, 2 double)
   int inject_kind;
@@ -172,7 +171,6 @@ class tog_tlp;
     frozen = 1'b0;
     frozen_ok = 1'b0;
     discard_at_eop = 1'b0;
-    may_discard = 1'b0;
     inject_kind = 0;
     inject_beat = 0;
   endfunction
