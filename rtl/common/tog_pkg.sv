@@ -42,7 +42,6 @@ package tog_pkg;
     logic [BEATS_W-1:0] beats;
     logic [DESC_W-1:0] desc;
     logic trusted;
-    logic drop;
     logic [1:0] cls;
     logic hit;
     logic [STREAM_W-1:0] stream;
@@ -50,6 +49,28 @@ package tog_pkg;
     logic [SEQ_W-1:0] seq;
     logic [SEQ_W-1:0] pmark;
   } desc_t;
+
+  // Link store word of a trusted descriptor. Its stream and class are those of its queue.
+  typedef struct packed {
+    logic [8:0] position;
+    logic wait_fifo;
+    logic [SEQ_W-1:0] pmark;
+    logic [SEQ_W-1:0] seq;
+    logic [BEATS_W-1:0] beats;
+    logic [ENTRY_W-1:0] first;
+  } trusted_link_t;
+
+  // link store word of an untrusted descriptor, in the low bits
+  typedef struct packed {
+    logic [1:0] cls;
+    logic [SID_W-1:0] sid;
+    logic [STREAM_W-1:0] stream;
+    logic hit;
+    logic [BEATS_W-1:0] beats;
+    logic [ENTRY_W-1:0] first;
+  } untrusted_link_t;
+
+  localparam int LINK_W = $bits(trusted_link_t);
 
   // a is at or below b, modulo 2^16
   function automatic logic seq_le(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);

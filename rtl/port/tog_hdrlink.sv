@@ -109,67 +109,35 @@ module tog_hdrlink
     .rdata(ls_mem_rdata)
   );
 
-`ifndef SYNTHESIS
+  // Checks start after the first reset, since the state before it is unknown. The flag is
+  // read by the checks alone, so synthesis drops it.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(hs_mem_read && hs_mem_we))
         else $error("header store macro sees a read and a write in one cycle");
       assert (!(ls_mem_read && ls_mem_we))
         else $error("link store macro sees a read and a write in one cycle");
     end
   end
-`endif
 
   // descriptor allocator
-  logic [NUM_DESC-1:0] free_map;
-  logic                offer_valid;
-  logic [DESC_W-1:0]   offer_idx;
-  logic                need_offer;
-  logic                pick_found;
-  logic [DESC_W-1:0]   pick_idx;
-
-  tog_first_one #(.WIDTH(NUM_DESC)) u_pick (
-    .bits(free_map),
-    .found(pick_found),
-    .index(pick_idx)
+  tog_allocator #(.WIDTH(NUM_DESC)) u_allocator (
+    .clk,
+    .rst_n,
+    .free_valid(desc_free_valid),
+    .free_index(desc_free_idx),
+    .take(desc_take),
+    .avail(desc_avail),
+    .index(desc_idx)
   );
-
-  assign need_offer = !offer_valid || desc_take;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_map <= '1;
-      offer_valid <= 1'b0;
-    end else begin
-      for (int d = 0; d < NUM_DESC; d++) begin
-        if (desc_free_valid && desc_free_idx == DESC_W'(d))
-          free_map[d] <= 1'b1;
-        else if (need_offer && pick_found && pick_idx == DESC_W'(d))
-          free_map[d] <= 1'b0;
-      end
-      if (need_offer)
-        offer_valid <= pick_found;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (need_offer)
-      offer_idx <= pick_idx;
-  end
-
-  assign desc_avail = offer_valid;
-  assign desc_idx = offer_idx;
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(desc_take && !offer_valid))
-        else $error("descriptor taken while none is offered");
-      assert (!(desc_free_valid && (free_map[desc_free_idx]
-                || (offer_valid && offer_idx == desc_free_idx))))
-        else $error("descriptor %0d freed while free", desc_free_idx);
-    end
-  end
-`endif
 
 endmodule

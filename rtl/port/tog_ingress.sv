@@ -1,8 +1,9 @@
 // Ingress tagger: stream lookup, trust, class and sequence numbers of every TLP.
 // Beats pass a two-entry skid buffer, a lookup stage and a write stage. A TLP is tagged
 // when its sop beat leaves the lookup stage, with a lookup made from the table still in
-// force, and only one TLP is between its tag and its enqueue at eop. That TLP is the one
-// shown on arriving_*, so the tracker sees every TLP that a table write could affect.
+// force, and only one TLP is between its tag and its enqueue at eop. That TLP and the sop
+// waiting in the lookup stage are shown to the tracker, so it sees every TLP that a table
+// write could affect.
 module tog_ingress
   import tog_pkg::*;
 #(
@@ -27,14 +28,17 @@ module tog_ingress
   input  logic [NUM_STREAMS*SID_W-1:0] tbl_sid,
   input  logic [NUM_STREAMS-1:0]  tbl_run,
   input  logic [NUM_STREAMS-1:0]  tbl_failed,
-  input  logic [NUM_STREAMS-1:0]  tbl_frozen,
   input  logic [NUM_STREAMS-1:0]  seq_clear,
   output logic [NUM_STREAMS*3*SEQ_W-1:0] last_seq,
 
-  // TLP between sop and eop, for the busy bits
+  // TLPs between sop and enqueue, for the busy bits: the one being written and a sop
+  // waiting for its tag
   output logic                    arriving_valid,
   output logic [STREAM_W-1:0]     arriving_stream,
   output logic                    arriving_trusted,
+  output logic                    waiting_valid,
+  output logic [STREAM_W-1:0]     waiting_stream,
+  output logic                    waiting_trusted,
 
   // descriptor allocation
   input  logic                    desc_avail,
@@ -51,6 +55,7 @@ module tog_ingress
   output logic                    pw_valid,
   output logic                    pw_first,
   output logic [DATA_W-1:0]       pw_data,
+  output logic [DATA_W/8-1:0]     pw_check,
   input  logic                    pw_ready,
   input  logic [ENTRY_W-1:0]      pw_entry,
 
@@ -71,6 +76,7 @@ module tog_ingress
   logic [1:0][SID_W-1:0]  skid_sid;
   logic [1:0][HDR_W-1:0]  skid_hdr;
   logic [1:0][DATA_W-1:0] skid_data;
+  logic [1:0][NUM_STREAMS-1:0] skid_failed;
   logic                   skid_push;
   logic                   skid_pop;
   logic                   head_from_pins;
@@ -86,6 +92,7 @@ module tog_ingress
   logic [SID_W-1:0]       tag_sid;
   logic [HDR_W-1:0]       tag_hdr;
   logic [DATA_W-1:0]      tag_data;
+  logic [NUM_STREAMS-1:0] tag_failed;
   logic [1:0]             tag_cls;
   logic                   tag_fresh;
   logic                   tag_hit;
@@ -103,6 +110,7 @@ module tog_ingress
   logic                   wr_eop;
   logic [HDR_W-1:0]       wr_hdr;
   logic [DATA_W-1:0]      wr_data;
+  logic [DATA_W/8-1:0]    wr_check;
   logic [BEATS_W-1:0]     wr_beats;
   logic [BEATS_W-1:0]     run_beats;
   logic                   wr_move;
@@ -111,7 +119,6 @@ module tog_ingress
   // TLP being written
   logic                   tlp_busy;
   logic                   tlp_hit;
-  logic [NUM_STREAMS-1:0] tlp_select;
   logic [STREAM_W-1:0]    tlp_stream;
   logic                   tlp_trusted;
   logic                   tlp_discard;
@@ -120,13 +127,35 @@ module tog_ingress
   logic [SID_W-1:0]       tlp_sid;
   logic [SEQ_W-1:0]       tlp_seq;
   logic [SEQ_W-1:0]       tlp_pmark;
-  logic                   tlp_drop;
   logic [DESC_W-1:0]      tlp_desc;
   logic [ENTRY_W-1:0]     tlp_first;
 
   logic                   tag_now;
   logic                   complete_now;
   logic                   table_changed;
+
+  // table change, seen one cycle late
+  logic [NUM_STREAMS-1:0]       seen_bound;
+  logic [NUM_STREAMS*SID_W-1:0] seen_sid;
+  logic [NUM_STREAMS-1:0]       seen_run;
+  logic [NUM_STREAMS-1:0]       seen_failed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_bound <= '0;
+      seen_sid <= '0;
+      seen_run <= '0;
+      seen_failed <= '0;
+    end else begin
+      seen_bound <= tbl_bound;
+      seen_sid <= tbl_sid;
+      seen_run <= tbl_run;
+      seen_failed <= tbl_failed;
+    end
+  end
+
+  assign table_changed = (seen_bound != tbl_bound) || (seen_sid != tbl_sid)
+                         || (seen_run != tbl_run) || (seen_failed != tbl_failed);
 
   // skid buffer
   assign ig_ready = ready_q;
@@ -175,6 +204,7 @@ module tog_ingress
       skid_sid[0] <= skid_sid[1];
       skid_hdr[0] <= skid_hdr[1];
       skid_data[0] <= skid_data[1];
+      skid_failed[0] <= skid_failed[1];
     end else begin
       skid_sop[0] <= ig_sop;
       skid_eop[0] <= ig_eop;
@@ -182,6 +212,7 @@ module tog_ingress
       skid_sid[0] <= ig_sid;
       skid_hdr[0] <= ig_hdr;
       skid_data[0] <= ig_data;
+      skid_failed[0] <= seen_failed;
     end
   end
 
@@ -192,23 +223,8 @@ module tog_ingress
     skid_sid[1] <= ig_sid;
     skid_hdr[1] <= ig_hdr;
     skid_data[1] <= ig_data;
+    skid_failed[1] <= seen_failed;
   end
-
-  // table change, seen one cycle late
-  logic [NUM_STREAMS-1:0]       seen_bound;
-  logic [NUM_STREAMS*SID_W-1:0] seen_sid;
-  logic [NUM_STREAMS-1:0]       seen_run;
-  logic [NUM_STREAMS-1:0]       seen_failed;
-
-  always_ff @(posedge clk) begin
-    seen_bound <= tbl_bound;
-    seen_sid <= tbl_sid;
-    seen_run <= tbl_run;
-    seen_failed <= tbl_failed;
-  end
-
-  assign table_changed = (seen_bound != tbl_bound) || (seen_sid != tbl_sid)
-                         || (seen_run != tbl_run) || (seen_failed != tbl_failed);
 
   // Stream lookup, for a waiting sop or else for the beat coming in. Its sid is
   // chosen a cycle ahead, so that no select sits in front of the compares.
@@ -240,7 +256,10 @@ module tog_ingress
   end
 
   always_ff @(posedge clk) begin
-    lookup_sid <= lookup_sid_next;
+    if (!rst_n)
+      lookup_sid <= '0;
+    else
+      lookup_sid <= lookup_sid_next;
   end
 
   tog_sid_lookup #(.NUM_STREAMS(NUM_STREAMS)) u_lookup (
@@ -253,25 +272,30 @@ module tog_ingress
   );
 
   always_ff @(posedge clk) begin
-    tag_hit <= lookup_hit;
-    tag_select <= lookup_select;
-    tag_stream <= lookup_stream;
+    if (!rst_n) begin
+      tag_hit <= 1'b0;
+      tag_select <= '0;
+      tag_stream <= '0;
+    end else begin
+      tag_hit <= lookup_hit;
+      tag_select <= lookup_select;
+      tag_stream <= lookup_stream;
+    end
   end
 
-  // trust read from the table at the tag, which is unchanged since the lookup
+  // Trust is read from the table at the tag, which is unchanged since the lookup. The failed
+  // flags are the ones seen when the sop beat was taken: a fail reaches the table two cycles
+  // after the verdict pins while the sop waits here, and a TLP taken before the fail must be
+  // enqueued and judged by the limit.
   logic tag_trusted;
   logic tag_discard;
 
   assign tag_trusted = tag_t && tag_hit && (|(tag_select & tbl_run));
-  assign tag_discard = tag_trusted && (|(tag_select & tbl_failed));
+  assign tag_discard = tag_trusted && (|(tag_select & tag_failed));
 
-  // Lookup stage. A sop that could be tagged is shown as arriving even in a cycle in
-  // which a table change holds it back, which keeps the change compare off the
-  // path into the tracker's refusal rule.
-  logic show_new;
-
-  assign show_new = tag_valid && tag_sop && tag_fresh && wr_free && (!tlp_busy || complete_now);
-  assign tag_now = show_new && !table_changed;
+  // lookup stage
+  assign tag_now = tag_valid && tag_sop && tag_fresh && wr_free && (!tlp_busy || complete_now)
+                   && !table_changed;
   assign tag_move = tag_valid && wr_free && (tag_sop ? tag_now : tag_open);
   assign tag_drop = tag_valid && !tag_sop && !tag_open;
   assign tag_free = !tag_valid || tag_move || tag_drop;
@@ -320,6 +344,7 @@ module tog_ingress
 
   always_ff @(posedge tag_hdr_clk) begin
     tag_hdr <= skid_hdr[0];
+    tag_failed <= skid_failed[0];
   end
 
   // sequence numbers, assigned at the tag
@@ -398,7 +423,6 @@ module tog_ingress
 
   always_ff @(posedge tlp_clk) begin
     tlp_hit <= tag_hit;
-    tlp_select <= tag_select;
     tlp_stream <= tag_hit ? tag_stream : '0;
     tlp_trusted <= tag_trusted;
     tlp_discard <= tag_discard;
@@ -420,18 +444,6 @@ module tog_ingress
         tlp_busy <= 1'b0;
       cnt_discard <= tag_now && tag_discard;
     end
-  end
-
-  // a trusted TLP whose stream freezes before its eop is dropped
-  logic frozen_now;
-
-  assign frozen_now = |(tlp_select & tbl_frozen);
-
-  always_ff @(posedge clk) begin
-    if (tag_now)
-      tlp_drop <= 1'b0;
-    else if (tlp_busy && frozen_now)
-      tlp_drop <= 1'b1;
   end
 
   // write stage
@@ -477,10 +489,21 @@ module tog_ingress
     .gated_clk(wr_hdr_clk)
   );
 
+  // SEC-DED check bytes, a stage ahead of the payload's bank registers
+  logic [DATA_W/8-1:0] tag_check;
+
+  for (genvar w = 0; w < DATA_W / 64; w++) begin : g_encode
+    tog_ecc_encode u_encode (
+      .data(tag_data[64*w +: 64]),
+      .check(tag_check[8*w +: 8])
+    );
+  end
+
   always_ff @(posedge wr_clk) begin
     wr_sop <= tag_sop;
     wr_eop <= tag_eop;
     wr_data <= tag_data;
+    wr_check <= tag_check;
     if (tag_sop) begin
       wr_beats <= BEATS_W'(tag_hdr[HDR_HAS_DATA]);
       run_beats <= BEATS_W'(tag_hdr[HDR_HAS_DATA]);
@@ -503,6 +526,7 @@ module tog_ingress
   assign pw_valid = wr_valid && need_payload && header_ok && enqueue_ok;
   assign pw_first = wr_sop;
   assign pw_data = wr_data;
+  assign pw_check = wr_check;
 
   always_ff @(posedge clk) begin
     if (desc_take)
@@ -519,7 +543,6 @@ module tog_ingress
     enq_desc.beats = tlp_has_data ? wr_beats : '0;
     enq_desc.desc = wr_sop ? desc_idx : tlp_desc;
     enq_desc.trusted = tlp_trusted;
-    enq_desc.drop = tlp_trusted && (tlp_drop || frozen_now);
     enq_desc.cls = tlp_cls;
     enq_desc.hit = tlp_hit;
     enq_desc.stream = tlp_stream;
@@ -528,17 +551,13 @@ module tog_ingress
     enq_desc.pmark = tlp_pmark;
   end
 
-  // TLP between its tag and its enqueue, or the one tagged now
-  always_comb begin
-    if (show_new) begin
-      arriving_valid = tag_hit;
-      arriving_stream = tag_stream;
-      arriving_trusted = tag_trusted;
-    end else begin
-      arriving_valid = tlp_busy && tlp_hit;
-      arriving_stream = tlp_stream;
-      arriving_trusted = tlp_trusted;
-    end
-  end
+  // Both TLPs come from flops, so that no ready of the write stage reaches the tracker. A sop
+  // is shown from the cycle its lookup is fresh, whether or not it is tagged then.
+  assign arriving_valid = tlp_busy && tlp_hit;
+  assign arriving_stream = tlp_stream;
+  assign arriving_trusted = tlp_trusted;
+  assign waiting_valid = tag_valid && tag_sop && tag_fresh && tag_hit;
+  assign waiting_stream = tag_stream;
+  assign waiting_trusted = tag_trusted;
 
 endmodule

@@ -7,30 +7,32 @@
 module tog_payload
   import tog_pkg::*;
 (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
 
   // error injection arm
-  input  logic               inject_valid,
-  input  logic [1:0]         inject_kind,
-  input  logic [5:0]         inject_beat,
+  input  logic                  inject_valid,
+  input  logic [1:0]            inject_kind,
+  input  logic [5:0]            inject_beat,
 
   // beat write
-  input  logic               pw_valid,
-  input  logic               pw_first,
-  input  logic [DATA_W-1:0]  pw_data,
-  output logic               pw_ready,
-  output logic [ENTRY_W-1:0] pw_entry,
+  input  logic                  pw_valid,
+  input  logic                  pw_first,
+  input  logic [DATA_W-1:0]     pw_data,
+  input  logic [DATA_W/8-1:0]   pw_check,
+  output logic                  pw_ready,
+  output logic [ENTRY_W-1:0]    pw_entry,
 
   // beat read or free
-  input  logic               pr_valid,
-  input  logic [ENTRY_W-1:0] pr_entry,
-  input  logic               pr_discard,
-  output logic [ENTRY_W-1:0] pr_next,
-  output logic [DATA_W-1:0]  pr_rdata,
-  output logic               pr_sbe,
-  output logic               pr_dbe
+  input  logic                  pr_valid,
+  input  logic [ENTRY_W-1:0]    pr_entry,
+  input  logic [1:0]            pr_bank_read,
+  input  logic [ENTRY_W-1:0]    pr_link,
+  output logic [ENTRY_W-1:0]    pr_next,
+  output logic [DATA_W-1:0]     pr_rdata,
+  output logic                  pr_sbe,
+  output logic                  pr_dbe
 );
 
   localparam int NUM_ENTRIES = 1 << ENTRY_W;
@@ -39,8 +41,6 @@ module tog_payload
   localparam int CODE_W = DATA_W + 8 * WORDS;
 
   // bank steering
-  logic                read_any;
-  logic                read_bank;
   logic                write_bank;
   logic                prefer_bank1;
   logic [1:0]          offer_valid;
@@ -49,12 +49,11 @@ module tog_payload
   logic [1:0]          bank_read;
   logic [1:0]          bank_write;
 
-  assign read_any = pr_valid && !pr_discard;
-  assign read_bank = pr_entry[ENTRY_W-1];
-
+  // The bank read comes from its own flops in the engine, so that the write steering and
+  // pw_ready do not wait on pr_entry's fan-out.
   always_comb begin
-    if (read_any)
-      write_bank = !read_bank;
+    if (|pr_bank_read)
+      write_bank = pr_bank_read[0];
     else if (offer_valid[prefer_bank1])
       write_bank = prefer_bank1;
     else
@@ -65,59 +64,40 @@ module tog_payload
   assign pw_entry = {write_bank, offer_idx[write_bank]};
   assign write_take = pw_valid && pw_ready;
 
-  assign bank_read[0] = read_any && !read_bank;
-  assign bank_read[1] = read_any && read_bank;
+  assign bank_read = pr_bank_read;
   assign bank_write[0] = write_take && !write_bank;
   assign bank_write[1] = write_take && write_bank;
 
-  // free bitmaps and offered entries
-  logic [1:0][BANK_ENTRIES-1:0] free_map;
-  logic [1:0][8:0]              free_count;
-  logic [1:0]                   bank_free;
-  logic [1:0]                   count_free;
-  logic [1:0]                   count_write;
+  // free lists and offered entries, and the free counts for the preference
+  logic [1:0][8:0] free_count;
+  logic [1:0]      bank_free;
+  logic [1:0]      count_free;
+  logic [1:0]      count_write;
 
   assign bank_free[0] = pr_valid && !pr_entry[ENTRY_W-1];
   assign bank_free[1] = pr_valid && pr_entry[ENTRY_W-1];
 
   for (genvar b = 0; b < 2; b++) begin : g_free
-    logic       need_offer;
-    logic       pick_found;
-    logic [7:0] pick_idx;
-
-    tog_first_one #(.WIDTH(BANK_ENTRIES)) u_pick (
-      .bits(free_map[b]),
-      .found(pick_found),
-      .index(pick_idx)
+    tog_allocator #(.WIDTH(BANK_ENTRIES)) u_allocator (
+      .clk,
+      .rst_n,
+      .free_valid(bank_free[b]),
+      .free_index(pr_entry[7:0]),
+      .take(bank_write[b]),
+      .avail(offer_valid[b]),
+      .index(offer_idx[b])
     );
-
-    assign need_offer = !offer_valid[b] || bank_write[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        free_map[b] <= '1;
-        offer_valid[b] <= 1'b0;
         count_free[b] <= 1'b0;
         count_write[b] <= 1'b0;
         free_count[b] <= 9'(BANK_ENTRIES);
       end else begin
-        for (int i = 0; i < BANK_ENTRIES; i++) begin
-          if (bank_free[b] && pr_entry[7:0] == 8'(i))
-            free_map[b][i] <= 1'b1;
-          else if (need_offer && pick_found && pick_idx == 8'(i))
-            free_map[b][i] <= 1'b0;
-        end
-        if (need_offer)
-          offer_valid[b] <= pick_found;
         count_free[b] <= bank_free[b];
         count_write[b] <= bank_write[b];
         free_count[b] <= 9'(free_count[b] + 9'(count_free[b]) - 9'(count_write[b]));
       end
-    end
-
-    always_ff @(posedge clk) begin
-      if (need_offer)
-        offer_idx[b] <= pick_idx;
     end
   end
 
@@ -170,7 +150,9 @@ module tog_payload
     assign links[r] = row_q;
   end
 
-  assign pr_next = (link_write && link_row == pr_entry) ? link_value : links[pr_entry];
+  // pr_link is the engine's copy of pr_entry for this read alone, so that the large decode of
+  // the freed entry does not load it
+  assign pr_next = (link_write && link_row == pr_link) ? link_value : links[pr_link];
 
   // error injection arm
   logic       arm_valid;
@@ -214,23 +196,28 @@ module tog_payload
       arm_count <= pw_first ? 6'd1 : 6'(arm_count + 6'd1);
   end
 
-  // write codeword
+  // write codeword, with the check bytes that the tagger computed
   logic [CODE_W-1:0] codeword;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_encode
-    tog_ecc_encode u_encode (
-      .data(pw_data[64*w +: 64]),
-      .check(codeword[DATA_W + 8*w +: 8])
-    );
-  end
-
   always_comb begin
+    codeword[CODE_W-1:DATA_W] = pw_check;
     codeword[DATA_W-1:0] = pw_data;
     if (inject_now) begin
       codeword[0] = !pw_data[0];
       if (arm_double)
         codeword[1] = !pw_data[1];
     end
+  end
+
+  // Checks start after the first reset, since the state before it is unknown. The flag is
+  // read by the checks alone, so synthesis drops it.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
   end
 
   // bank registers
@@ -282,16 +269,14 @@ module tog_payload
     // the macro output is defined only in the cycle after a read
     assign bank_rdata[b] = read_2[b] ? mem_rdata[b] : '0;
 
-`ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checking) begin
         assert (!(bank_read[b] && bank_write[b]))
           else $error("payload bank %0d gets a read and a write in one cycle", b);
         assert (!(read_1[b] && mem_we[b]))
           else $error("payload bank %0d macro sees a read and a write in one cycle", b);
       end
     end
-`endif
   end
 
   // four data macros and one check macro in each bank
@@ -460,14 +445,5 @@ module tog_payload
       pr_dbe <= read_3 && (|word_double);
     end
   end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(pr_valid && free_map[pr_entry[ENTRY_W-1]][pr_entry[7:0]]))
-        else $error("payload entry %0d freed while free", pr_entry);
-    end
-  end
-`endif
 
 endmodule

@@ -77,6 +77,9 @@ module tog_port
   logic                           arriving_valid;
   logic [STREAM_W-1:0]            arriving_stream;
   logic                           arriving_trusted;
+  logic                           waiting_valid;
+  logic [STREAM_W-1:0]            waiting_stream;
+  logic                           waiting_trusted;
 
   // descriptors and headers
   logic                           desc_avail;
@@ -103,11 +106,13 @@ module tog_port
   logic                           pw_valid;
   logic                           pw_first;
   logic [DATA_W-1:0]              pw_data;
+  logic [DATA_W/8-1:0]            pw_check;
   logic                           pw_ready;
   logic [ENTRY_W-1:0]             pw_entry;
   logic                           pr_valid;
   logic [ENTRY_W-1:0]             pr_entry;
-  logic                           pr_discard;
+  logic [1:0]                     pr_bank_read;
+  logic [ENTRY_W-1:0]             pr_link;
   logic [ENTRY_W-1:0]             pr_next;
   logic [DATA_W-1:0]              pr_rdata;
   logic                           pr_sbe;
@@ -150,12 +155,14 @@ module tog_port
     .tbl_sid,
     .tbl_run,
     .tbl_failed,
-    .tbl_frozen,
     .seq_clear,
     .last_seq,
     .arriving_valid,
     .arriving_stream,
     .arriving_trusted,
+    .waiting_valid,
+    .waiting_stream,
+    .waiting_trusted,
     .desc_avail,
     .desc_idx,
     .desc_take,
@@ -166,6 +173,7 @@ module tog_port
     .pw_valid,
     .pw_first,
     .pw_data,
+    .pw_check,
     .pw_ready,
     .pw_entry,
     .enq_valid,
@@ -184,11 +192,13 @@ module tog_port
     .pw_valid,
     .pw_first,
     .pw_data,
+    .pw_check,
     .pw_ready,
     .pw_entry,
     .pr_valid,
     .pr_entry,
-    .pr_discard,
+    .pr_bank_read,
+    .pr_link,
     .pr_next,
     .pr_rdata,
     .pr_sbe,
@@ -248,6 +258,9 @@ module tog_port
     .arriving_valid,
     .arriving_stream,
     .arriving_trusted,
+    .waiting_valid,
+    .waiting_stream,
+    .waiting_trusted,
     .held_any,
     .held_trusted,
     .mark,
@@ -291,7 +304,8 @@ module tog_port
     .desc_free_idx,
     .pr_valid,
     .pr_entry,
-    .pr_discard,
+    .pr_bank_read,
+    .pr_link,
     .pr_next,
     .pr_rdata,
     .pr_sbe,

@@ -1,8 +1,9 @@
 // Release scheduler of one port. Each stored TLP joins the trusted queue of its stream and class
-// or the untrusted FIFO. A queue keeps its two oldest descriptors in flops with registered
-// eligibility and chains the others through the link store and the order array. A two-level
-// round-robin arbiter grants one queue head a cycle to the release or the discard grant FIFO, and
-// the engines read or free its header and payload and hand the beats to the egress buffer.
+// or the untrusted FIFO. A queue keeps its four oldest descriptors in flops, the first two with
+// registered eligibility, and chains the others through the link store and the order array. A
+// two-level round-robin arbiter grants one queue head a cycle to the release or the discard grant
+// FIFO, and the engines read or free its header and payload and hand the beats to the egress
+// buffer.
 module tog_release
   import tog_pkg::*;
 #(
@@ -43,7 +44,8 @@ module tog_release
   // payload
   output logic                           pr_valid,
   output logic [ENTRY_W-1:0]             pr_entry,
-  output logic                           pr_discard,
+  output logic [1:0]                     pr_bank_read,
+  output logic [ENTRY_W-1:0]             pr_link,
   input  logic [ENTRY_W-1:0]             pr_next,
   input  logic [DATA_W-1:0]              pr_rdata,
   input  logic                           pr_sbe,
@@ -74,33 +76,13 @@ module tog_release
   localparam int GROUPS = (QUEUES + 7) / 8;
   localparam int GROUP_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
   localparam int QUEUE_W = GROUP_W + 3;
-  localparam int SLOT_W = DESC_W + 64;
+  localparam int SLOT_W = DESC_W + LINK_W;
+  localparam int UNTRUSTED_W = $bits(untrusted_link_t);
   localparam int GRANT_DEPTH = 4;
   localparam int GRANT_COUNT_W = $clog2(GRANT_DEPTH + 1);
   localparam int FREE_DEPTH = 4;
   localparam int CREDITS = 7;
   localparam int LAND_STAGES = 4;
-
-  // Link store word. Stream and class of a trusted TLP are those of its queue, and its sid is
-  // read from the stream table at the grant.
-  function automatic logic [63:0] trusted_word(input logic [ENTRY_W-1:0] first,
-                                               input logic [BEATS_W-1:0] beats,
-                                               input logic drop,
-                                               input logic [SEQ_W-1:0] seq,
-                                               input logic [SEQ_W-1:0] pmark,
-                                               input logic wait_fifo,
-                                               input logic [8:0] position);
-    return {5'b0, position, wait_fifo, pmark, seq, drop, beats, first};
-  endfunction
-
-  function automatic logic [63:0] untrusted_word(input logic [ENTRY_W-1:0] first,
-                                                 input logic [BEATS_W-1:0] beats,
-                                                 input logic hit,
-                                                 input logic [STREAM_W-1:0] stream,
-                                                 input logic [SID_W-1:0] sid,
-                                                 input logic [1:0] cls);
-    return {32'b0, cls, sid, stream, hit, beats, first};
-  endfunction
 
   // queues
   logic [QUEUES-1:0]      pick;
@@ -113,12 +95,12 @@ module tog_release
   logic [QUEUES-1:0]      land;
   logic [QUEUES-1:0]      chain_update;
   logic [QUEUES-1:0]      stored;
-  logic [QUEUES-1:0]      stored_keep;
-  logic [QUEUES-1:0]      stored_drop;
-  logic [QUEUES-1:0]      next_free_next;
+  logic [QUEUES-1:0]      stored_next;
+  logic [QUEUES-1:0]      space_next;
   logic [QUEUES-1:0]      head_valid;
   logic [QUEUES-1:0]      empty;
   logic [SLOT_W-1:0]      head_slot [QUEUES];
+  logic [SEQ_W-1:0]       head_seq [QUEUES];
   logic [SLOT_W-1:0]      next_slot [QUEUES];
   logic [DESC_W-1:0]      store_head [QUEUES];
   logic [DESC_W-1:0]      store_tail [QUEUES];
@@ -128,6 +110,7 @@ module tog_release
   logic [8:0]             fifo_write;
   logic                   fifo_wrapped;
   logic                   fifo_pop;
+  untrusted_link_t        fifo_head;
   logic                   fifo_head_hit;
   logic [STREAM_W-1:0]    fifo_head_stream;
   logic [NUM_STREAMS-1:0] untrusted_none;
@@ -137,7 +120,6 @@ module tog_release
   logic                   grant_valid;
   logic [QUEUE_W-1:0]     grant_queue;
   logic                   grant_discard;
-  logic                   refill_last;
   logic [DESC_W-1:0]      order_next;
   logic                   land_valid [LAND_STAGES];
   logic [QUEUE_W-1:0]     land_queue [LAND_STAGES];
@@ -153,7 +135,7 @@ module tog_release
   logic                   main_trusted;
   logic                   main_hit;
   logic [STREAM_W-1:0]    main_stream;
-  logic [63:0]            main_word;
+  logic [LINK_W-1:0]      main_word;
   logic [QUEUES-1:0]      main_target;
   logic [NUM_STREAMS-1:0] main_untrusted_stream;
   logic                   enq_take;
@@ -164,14 +146,22 @@ module tog_release
   assign main_free = !main_valid || accept;
   assign spare_next = spare_valid ? !main_free : (enq_take && !main_free);
 
+  // The link store write has its own copy of the enqueue register, away from the queues' fan-out.
+  logic              store_valid;
+  logic [DESC_W-1:0] store_index;
+  logic [LINK_W-1:0] store_word;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
+      store_valid <= 1'b0;
       spare_valid <= 1'b0;
       enq_ready <= 1'b0;
     end else begin
-      if (main_free)
+      if (main_free) begin
         main_valid <= spare_valid || enq_take;
+        store_valid <= spare_valid || enq_take;
+      end
       spare_valid <= spare_next;
       enq_ready <= !spare_next;
     end
@@ -188,7 +178,9 @@ module tog_release
   logic              load_behind;
   logic              load_wait;
   logic [8:0]        load_position;
-  logic [63:0]       load_word;
+  logic [LINK_W-1:0] load_word;
+  trusted_link_t     load_trusted;
+  untrusted_link_t   load_untrusted;
   logic [QUEUES-1:0] load_target;
 
   assign load_desc = spare_valid ? spare_desc : enq_desc;
@@ -205,11 +197,22 @@ module tog_release
     end
   end
 
-  assign load_word = load_desc.trusted
-                   ? trusted_word(load_desc.first, load_desc.beats, load_desc.drop, load_desc.seq,
-                                  load_desc.pmark, load_wait, load_position)
-                   : untrusted_word(load_desc.first, load_desc.beats, load_desc.hit,
-                                    load_desc.stream, load_desc.sid, load_desc.cls);
+  always_comb begin
+    load_trusted.position = load_position;
+    load_trusted.wait_fifo = load_wait;
+    load_trusted.pmark = load_desc.pmark;
+    load_trusted.seq = load_desc.seq;
+    load_trusted.beats = load_desc.beats;
+    load_trusted.first = load_desc.first;
+    load_untrusted.cls = load_desc.cls;
+    load_untrusted.sid = load_desc.sid;
+    load_untrusted.stream = load_desc.stream;
+    load_untrusted.hit = load_desc.hit;
+    load_untrusted.beats = load_desc.beats;
+    load_untrusted.first = load_desc.first;
+  end
+
+  assign load_word = load_desc.trusted ? load_trusted : LINK_W'(load_untrusted);
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -224,10 +227,12 @@ module tog_release
   always_ff @(posedge clk) begin
     if (main_free) begin
       main_index <= load_desc.desc;
+      store_index <= load_desc.desc;
       main_trusted <= load_desc.trusted;
       main_hit <= load_desc.hit;
       main_stream <= load_desc.stream;
       main_word <= load_word;
+      store_word <= load_word;
       main_target <= load_target;
       for (int s = 0; s < NUM_STREAMS; s++)
         main_untrusted_stream[s] <= !load_desc.trusted && load_desc.hit
@@ -248,18 +253,24 @@ module tog_release
   assign target_next = main_free ? load_target : main_target;
 
   always_ff @(posedge clk) begin
-    target_stored <= |(target_next & stored_keep) && !(|(target_next & stored_drop) && refill_last);
-    target_next_free <= |(target_next & next_free_next);
-    target_pop <= |(target_next & pop_next);
+    if (!rst_n) begin
+      target_stored <= 1'b0;
+      target_next_free <= 1'b0;
+      target_pop <= 1'b0;
+    end else begin
+      target_stored <= |(target_next & stored_next);
+      target_next_free <= |(target_next & space_next);
+      target_pop <= |(target_next & pop_next);
+    end
   end
 
   assign direct = !target_stored && (target_next_free || target_pop);
   assign accept = main_valid && (direct || ls_wr_ready);
   assign append = main_target & {QUEUES{accept}};
 
-  assign ls_wr_valid = main_valid && !direct;
-  assign ls_wr_desc = main_index;
-  assign ls_wr_data = main_word;
+  assign ls_wr_valid = store_valid && !direct;
+  assign ls_wr_desc = store_index;
+  assign ls_wr_data = 64'(store_word);
 
   // Untrusted FIFO positions, and per stream the count and last position of its untrusted TLPs
 
@@ -269,8 +280,9 @@ module tog_release
 
   assign untrusted_append = accept && !main_trusted;
   assign fifo_pop = pop[FIFO_QUEUE];
-  assign fifo_head_hit = head_slot[FIFO_QUEUE][16];
-  assign fifo_head_stream = head_slot[FIFO_QUEUE][21:17];
+  assign fifo_head = head_slot[FIFO_QUEUE][UNTRUSTED_W-1:0];
+  assign fifo_head_hit = fifo_head.hit;
+  assign fifo_head_stream = fifo_head.stream;
   assign fifo_read_next = fifo_read + 9'(fifo_pop);
   assign fifo_write_next = fifo_write + 9'(untrusted_append);
 
@@ -316,9 +328,11 @@ module tog_release
 
   logic [SLOT_W-1:0] main_slot;
   logic [SLOT_W-1:0] land_slot;
+  logic              unused;
 
   assign main_slot = {main_index, main_word};
-  assign land_slot = {land_desc[LAND_STAGES-1], ls_rd_data};
+  assign land_slot = {land_desc[LAND_STAGES-1], ls_rd_data[LINK_W-1:0]};
+  assign unused = ^{fifo_head.cls, fifo_head.beats, fifo_head.first, ls_rd_data[63:LINK_W]};
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic [SEQ_W-1:0] queue_mark;
@@ -344,7 +358,7 @@ module tog_release
       assign queue_untrusted_none = untrusted_none[STREAM];
       assign posted_empty = empty[POSTED_QUEUE];
       assign posted_head_valid = head_valid[POSTED_QUEUE];
-      assign posted_head_seq = head_slot[POSTED_QUEUE][32:17];
+      assign posted_head_seq = head_seq[POSTED_QUEUE];
     end
 
     tog_release_queue #(
@@ -362,15 +376,13 @@ module tog_release
       .request_discard(request_discard[q]),
       .append(append[q]),
       .append_slot(main_slot),
-      .next_free_next(next_free_next[q]),
+      .space_next(space_next[q]),
       .land(land[q]),
       .land_slot,
       .chain_update(chain_update[q]),
       .chain_next(order_next),
-      .refill_last,
       .stored(stored[q]),
-      .stored_keep(stored_keep[q]),
-      .stored_drop(stored_drop[q]),
+      .stored_next(stored_next[q]),
       .store_head(store_head[q]),
       .store_tail(store_tail[q]),
       .mark(queue_mark),
@@ -384,6 +396,7 @@ module tog_release
       .posted_head_seq,
       .head_valid(head_valid[q]),
       .head_slot(head_slot[q]),
+      .head_seq(head_seq[q]),
       .next_slot(next_slot[q]),
       .empty(empty[q])
     );
@@ -415,24 +428,20 @@ module tog_release
 
   logic              grant_stored;
   logic [DESC_W-1:0] granted_head;
-  logic [DESC_W-1:0] granted_tail;
   logic [DESC_W-1:0] refill_desc;
 
   always_comb begin
     grant_stored = 1'b0;
     granted_head = '0;
-    granted_tail = '0;
     for (int q = 0; q < QUEUES; q++) begin
       if (pop[q]) begin
         grant_stored = grant_stored | stored[q];
         granted_head = granted_head | store_head[q];
-        granted_tail = granted_tail | store_tail[q];
       end
     end
   end
 
   assign refill_desc = |(chain_update & pop) ? order_next : granted_head;
-  assign refill_last = refill_desc == granted_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -540,7 +549,7 @@ module tog_release
 
   always_comb begin
     grant_stream = fifo_head_stream;
-    grant_sid = head_slot[FIFO_QUEUE][29:22];
+    grant_sid = fifo_head.sid;
     for (int s = 0; s < NUM_STREAMS; s++) begin
       grant_of_stream[s] = |pop[3*s +: 3];
       if (grant_of_stream[s]) begin
@@ -659,7 +668,8 @@ module tog_release
     .hs_rd_desc,
     .pr_valid,
     .pr_entry,
-    .pr_discard,
+    .pr_bank_read,
+    .pr_link,
     .pr_next,
     .beat_left,
     .header_capture,
@@ -704,7 +714,27 @@ module tog_release
     end
   end
 
-  // TLPs held per stream. Ends are counted a cycle late, off the engines' paths.
+  // TLPs held per stream. Starts and ends are counted a cycle late, off the paths of the
+  // enqueue handshake and the engines, which the tracker's guard after each arrival covers.
+  logic                entered;
+  logic                entered_hit;
+  logic                entered_trusted;
+  logic [STREAM_W-1:0] entered_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      entered <= 1'b0;
+    else
+      entered <= enq_take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (enq_take) begin
+      entered_hit <= enq_desc.hit;
+      entered_trusted <= enq_desc.trusted;
+      entered_stream <= enq_desc.stream;
+    end
+  end
 
   logic                left;
   logic                left_hit;
@@ -739,11 +769,11 @@ module tog_release
     logic [8:0] any_next;
     logic [8:0] trusted_next;
 
-    assign stream_enq = enq_take && enq_desc.hit && (enq_desc.stream == STREAM_W'(s));
+    assign stream_enq = entered && entered_hit && (entered_stream == STREAM_W'(s));
     assign stream_read = left && left_hit && (left_stream == STREAM_W'(s));
     assign stream_discard = purged && (purged_stream == STREAM_W'(s));
     assign any_next = any_count + 9'(stream_enq) - 9'(stream_read) - 9'(stream_discard);
-    assign trusted_next = trusted_count + 9'(stream_enq && enq_desc.trusted)
+    assign trusted_next = trusted_count + 9'(stream_enq && entered_trusted)
                         - 9'(stream_read && left_trusted) - 9'(stream_discard);
 
     always_ff @(posedge clk) begin

@@ -58,6 +58,10 @@ module tog_release_arbiter #(
     assign level2_request[g] = held_valid[g] && !blocked[g];
   end
 
+  // A blocked winner is dropped in the cycle after a request of the other kind was seen beside
+  // it, if it is still blocked then. The cycle keeps the requests off the path into level 1.
+  logic [GROUPS-1:0] drop_seen;
+
   // level 2
   tog_release_rr #(.N(GROUPS), .W(GROUP_W)) u_level2 (
     .request(level2_request),
@@ -98,7 +102,14 @@ module tog_release_arbiter #(
       end
     end
 
-    assign drop[g] = blocked[g] && |other;
+    assign drop[g] = blocked[g] && drop_seen[g];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        drop_seen[g] <= 1'b0;
+      else
+        drop_seen[g] <= blocked[g] && |other && !drop[g];
+    end
 
     tog_release_rr #(.N(8), .W(3)) u_level1 (
       .request(allowed),

@@ -4,7 +4,6 @@ module tog_release_elig
 #(
   parameter bit POSTED = 1'b0
 ) (
-  input  logic             drop,
   input  logic [SEQ_W-1:0] seq,
   input  logic [SEQ_W-1:0] pmark,
   input  logic             wait_fifo,
@@ -59,7 +58,7 @@ module tog_release_elig
   end
 
   always_comb begin
-    if (drop || (frozen && !verified))
+    if (frozen && !verified)
       elig = DISCARD;
     else if (verified && fifo_ok && posted_ok)
       elig = RELEASE;

@@ -50,7 +50,8 @@ module tog_release_engine
   output logic [DESC_W-1:0]   hs_rd_desc,
   output logic                pr_valid,
   output logic [ENTRY_W-1:0]  pr_entry,
-  output logic                pr_discard,
+  output logic [1:0]          pr_bank_read,
+  output logic [ENTRY_W-1:0]  pr_link,
   input  logic [ENTRY_W-1:0]  pr_next,
 
   // egress credit
@@ -102,18 +103,17 @@ module tog_release_engine
   logic [2:0]          discard_wait;
 
   logic [CREDIT_W-1:0] credits_used;
+  logic                pr_discard;
 
   // The payload may reuse an entry from the cycle after its read, so its link is taken while
   // pr_entry still names it and is kept for a later beat.
   logic               read_last;
   logic               discard_last;
   logic [ENTRY_W-1:0] read_next;
-  logic [ENTRY_W-1:0] discard_next;
 
   assign read_last = pr_valid && !pr_discard;
   assign discard_last = pr_valid && pr_discard;
   assign read_next = read_last ? pr_next : read_hold;
-  assign discard_next = (discard_last && !discard_fresh) ? pr_next : discard_hold;
 
   // read candidate
   logic read_has;
@@ -178,26 +178,41 @@ module tog_release_engine
   assign free_discard = discard_finish;
   assign free_discard_desc = discard_held_desc;
 
+  // Entry on the payload port next. The link read goes through one mux at the end, since
+  // it closes the loop from pr_link through the link array back to pr_link.
+  logic               port_read;
+  logic               port_use;
+  logic               follow_link;
+  logic [ENTRY_W-1:0] kept_entry;
+  logic [ENTRY_W-1:0] port_entry;
+
+  assign port_read = read_go && read_needs_port;
+  assign port_use = port_read || discard_go;
+  assign follow_link = port_read ? (read_busy && read_last) : (discard_last && !discard_fresh);
+  assign kept_entry = port_read ? (read_busy ? read_hold : release_first) : discard_hold;
+  assign port_entry = follow_link ? pr_next : kept_entry;
+
   // ports
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pr_valid <= 1'b0;
+      pr_bank_read <= '0;
       hs_rd_valid <= 1'b0;
       free_release <= 1'b0;
     end else begin
-      pr_valid <= (read_go && read_needs_port) || discard_go;
+      pr_valid <= port_use;
+      pr_bank_read[0] <= port_read && !port_entry[ENTRY_W-1];
+      pr_bank_read[1] <= port_read && port_entry[ENTRY_W-1];
       hs_rd_valid <= release_take;
       free_release <= release_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_go && read_needs_port) begin
-      pr_entry <= issue_entry;
-      pr_discard <= 1'b0;
-    end else if (discard_go) begin
-      pr_entry <= discard_next;
-      pr_discard <= 1'b1;
+    if (port_use) begin
+      pr_entry <= port_entry;
+      pr_link <= port_entry;
+      pr_discard <= !port_read;
     end
 
     if (release_take) begin
@@ -218,14 +233,21 @@ module tog_release_engine
   end
 
   always_ff @(posedge clk) begin
-    if (release_take) begin
+    if (!rst_n) begin
+      read_left <= '0;
+    end else if (release_take) begin
       read_left <= release_beats - 1'b1;
+    end else if (read_go) begin
+      read_left <= read_left - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_take) begin
       read_trusted <= release_trusted;
       read_sid <= release_sid;
       read_hit <= release_hit;
       read_stream <= release_stream;
-    end else if (read_go) begin
-      read_left <= read_left - 1'b1;
     end
 
     if (read_last)
@@ -251,28 +273,40 @@ module tog_release_engine
   end
 
   always_ff @(posedge clk) begin
-    if (discard_load) begin
+    if (!rst_n) begin
+      discard_left <= '0;
+      discard_fresh <= 1'b0;
+    end else if (discard_load) begin
       discard_left <= discard_beats;
       discard_fresh <= 1'b1;
-      discard_hold <= discard_first;
-      discard_held_desc <= discard_desc;
-      discard_held_stream <= discard_stream;
-    end else begin
-      if (discard_go) begin
-        discard_left <= discard_left - 1'b1;
-        discard_fresh <= 1'b0;
-      end
-      if (discard_last && !discard_fresh)
-        discard_hold <= pr_next;
+    end else if (discard_go) begin
+      discard_left <= discard_left - 1'b1;
+      discard_fresh <= 1'b0;
     end
   end
 
-  // egress credit
+  always_ff @(posedge clk) begin
+    if (discard_load) begin
+      discard_hold <= discard_first;
+      discard_held_desc <= discard_desc;
+      discard_held_stream <= discard_stream;
+    end else if (discard_last && !discard_fresh) begin
+      discard_hold <= pr_next;
+    end
+  end
+
+  // egress credit, with the late beat_left in the last mux
+  logic [CREDIT_W-1:0] credits_more;
+  logic [CREDIT_W-1:0] credits_less;
+
+  assign credits_more = credits_used + CREDIT_W'(read_go);
+  assign credits_less = credits_more - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       credits_used <= '0;
     else
-      credits_used <= credits_used + CREDIT_W'(read_go) - CREDIT_W'(beat_left);
+      credits_used <= beat_left ? credits_less : credits_more;
   end
 
   // beat tags follow the payload read latency

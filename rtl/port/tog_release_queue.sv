@@ -1,14 +1,15 @@
-// One release queue: its head (H) and next (N) descriptors in gated flops, their registered
-// eligibility, the count of arbiter picks outstanding and the head and tail of the older
-// descriptors that wait in the link store. A slot is free, valid or reserved for a link store
-// refill in flight. Pops shift N into H, refills and appends fill the first reserved or free slot,
-// and a descriptor goes straight to a slot only while the link store part is empty.
+// One release queue. Its four oldest descriptors wait in gated flops: the head (H) and next (N),
+// each with registered eligibility and a count of arbiter picks outstanding, and two prefetch
+// slots behind them. Older descriptors wait in the link store, and the queue keeps only their head
+// and tail. A pop shifts every slot down by one and, while the link store holds more of the queue,
+// reserves the last slot for a refill read. Four slots cover the eight cycles from a pop to the
+// grant of its refill, so a queue fed from the link store keeps up with the store.
 module tog_release_queue
   import tog_pkg::*;
 #(
   parameter bit UNTRUSTED = 1'b0,
   parameter bit POSTED = 1'b0,
-  parameter int SLOT_W = DESC_W + 64
+  parameter int SLOT_W = DESC_W + LINK_W
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -24,17 +25,15 @@ module tog_release_queue
   // descriptors in
   input  logic                append,
   input  logic [SLOT_W-1:0]   append_slot,
-  output logic                next_free_next,
+  output logic                space_next,
   input  logic                land,
   input  logic [SLOT_W-1:0]   land_slot,
 
   // link store chain
   input  logic                chain_update,
   input  logic [DESC_W-1:0]   chain_next,
-  input  logic                refill_last,
   output logic                stored,
-  output logic                stored_keep,
-  output logic                stored_drop,
+  output logic                stored_next,
   output logic [DESC_W-1:0]   store_head,
   output logic [DESC_W-1:0]   store_tail,
 
@@ -51,10 +50,12 @@ module tog_release_queue
 
   output logic                head_valid,
   output logic [SLOT_W-1:0]   head_slot,
+  output logic [SEQ_W-1:0]    head_seq,
   output logic [SLOT_W-1:0]   next_slot,
   output logic                empty
 );
 
+  localparam int SLOTS = 4;
   localparam logic [1:0] NONE = 2'b00;
   localparam logic [1:0] RELEASE = 2'b01;
   localparam logic [1:0] DISCARD = 2'b10;
@@ -62,216 +63,226 @@ module tog_release_queue
   // loaded. A trusted one waits a cycle for its first registered eligibility.
   localparam logic [1:0] FRESH = UNTRUSTED ? RELEASE : NONE;
 
-  logic              head_reserved;
-  logic              next_valid;
-  logic              next_reserved;
-  logic [1:0]        head_elig;
-  logic [1:0]        next_elig;
-  logic              head_fifo_seen;
-  logic              head_posted_seen;
-  logic              next_fifo_seen;
-  logic              next_posted_seen;
-  logic [1:0]        picks;
+  logic [SLOTS-1:0]             valid;
+  logic [SLOTS-1:0]             reserved;
+  logic [SLOTS-1:0][SLOT_W-1:0] slot;
+  logic [1:0]                   head_elig;
+  logic [1:0]                   next_elig;
+  logic                         head_fifo_seen;
+  logic                         head_posted_seen;
+  logic                         next_fifo_seen;
+  logic                         next_posted_seen;
+  logic [1:0]                   picks;
 
-  // slots once this cycle's pop is done
-  logic popped_head_valid;
-  logic popped_head_reserved;
-  logic popped_next_valid;
-  logic popped_next_reserved;
+  // slots in use now, and once this cycle's pop is done, filled from slot 0 up without gaps
+  logic [SLOTS-1:0] used;
+  logic [SLOTS-1:0] kept_valid;
+  logic [SLOTS-1:0] kept_reserved;
+  logic [SLOTS-1:0] kept_used;
+  logic [SLOTS-1:0] first_free;
 
-  assign popped_head_valid = pop ? next_valid : head_valid;
-  assign popped_head_reserved = pop ? next_reserved : head_reserved;
-  assign popped_next_valid = !pop && next_valid;
-  assign popped_next_reserved = !pop && next_reserved;
+  assign used = valid | reserved;
+  assign kept_valid = pop ? (valid >> 1) : valid;
+  assign kept_reserved = pop ? (reserved >> 1) : reserved;
+  assign kept_used = kept_valid | kept_reserved;
+  assign first_free = ~kept_used & {kept_used[SLOTS-2:0], 1'b1};
 
   // where descriptors go
-  logic append_direct;
-  logic refill;
-  logic move;
-  logic land_head;
-  logic land_next;
-  logic append_store;
-  logic append_head;
-  logic append_next;
-  logic head_load;
-  logic next_load;
+  logic             refill;
+  logic             append_direct;
+  logic             append_store;
+  logic [SLOTS-1:0] move;
+  logic [SLOTS-1:0] land_at;
+  logic [SLOTS-1:0] append_at;
+  logic [SLOTS-1:0] reserve_at;
+  logic [SLOTS-1:0] load;
 
   assign refill = pop && stored;
-  assign move = pop && next_valid;
-  assign append_direct = !stored && (pop || (!next_valid && !next_reserved));
+  assign append_direct = !stored && (pop || !used[SLOTS-1]);
   assign append_store = append && !append_direct;
-  assign land_head = land && popped_head_reserved;
-  assign land_next = land && !popped_head_reserved;
-  assign append_head = append && append_direct && !popped_head_valid && !popped_head_reserved;
-  assign append_next = append && append_direct && (popped_head_valid || popped_head_reserved);
-  assign head_load = move || land_head || append_head;
-  assign next_load = land_next || append_next;
+  assign move = {SLOTS{pop}} & (valid >> 1);
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++)
+      land_at[k] = land && kept_reserved[k] && !(|(kept_reserved & SLOTS'((1 << k) - 1)));
+  end
+  assign append_at = {SLOTS{append && append_direct}} & first_free;
+  assign reserve_at = {SLOTS{refill}} & first_free;
+  assign load = move | land_at | append_at;
 
-  // next state of N and of the link store part, also for the enqueue register's next choice
-  logic next_valid_next;
-  logic next_reserved_next;
+  // next state
+  logic [SLOTS-1:0] valid_next;
+  logic [SLOTS-1:0] reserved_next;
 
-  assign next_valid_next = popped_next_valid || land_next || append_next;
-  assign next_reserved_next = (popped_next_reserved && !land_next) || refill;
-  assign next_free_next = !next_valid_next && !next_reserved_next;
+  assign valid_next = kept_valid | land_at | append_at;
+  assign reserved_next = (kept_reserved & ~land_at) | reserve_at;
+
+  // For the enqueue register's next choice, the last slot is in use next cycle when it is in use
+  // now and no pop frees it, or when it is the first free one and takes an append.
+  assign space_next = !(used[SLOTS-1] && (!pop || stored || append))
+                   && !(used[SLOTS-2] && !used[SLOTS-1] && !pop && append && !stored);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      reserved <= '0;
+    end else begin
+      valid <= valid_next;
+      reserved <= reserved_next;
+    end
+  end
 
   // slot contents
-  logic              head_clk;
-  logic              next_clk;
-  logic [SLOT_W-1:0] head_d;
-  logic [SLOT_W-1:0] next_d;
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic              slot_clk;
+    logic [SLOT_W-1:0] shifted;
+    logic [SLOT_W-1:0] slot_d;
+    logic [SLOT_W-1:0] value;
 
-  assign head_d = land_head ? land_slot : (append_head ? append_slot : next_slot);
-  assign next_d = land_next ? land_slot : append_slot;
+    if (k == SLOTS - 1) begin : g_last
+      assign shifted = append_slot;
+    end else begin : g_inner
+      assign shifted = slot[k+1];
+    end
 
-  tog_clock_gate u_head_gate (
-    .clk,
-    .enable(head_load),
-    .test_mode,
-    .gated_clk(head_clk)
-  );
+    assign slot_d = land_at[k] ? land_slot : (append_at[k] ? append_slot : shifted);
 
-  tog_clock_gate u_next_gate (
-    .clk,
-    .enable(next_load),
-    .test_mode,
-    .gated_clk(next_clk)
-  );
+    tog_clock_gate u_gate (
+      .clk,
+      .enable(load[k]),
+      .test_mode,
+      .gated_clk(slot_clk)
+    );
 
-  always_ff @(posedge head_clk)
-    head_slot <= head_d;
+    always_ff @(posedge slot_clk)
+      value <= slot_d;
 
-  always_ff @(posedge next_clk)
-    next_slot <= next_d;
+    assign slot[k] = value;
+  end
 
-  // eligibility of what the slots hold now
-  logic [1:0] head_now;
-  logic [1:0] next_now;
-  logic       head_fifo_now;
-  logic       head_posted_now;
-  logic       next_fifo_now;
-  logic       next_posted_now;
+  assign head_valid = valid[0];
+  assign head_slot = slot[0];
+  assign next_slot = slot[1];
+
+  // eligibility of what H, N and the first prefetch slot hold now
+  logic [2:0][1:0] elig_now;
+  logic [2:0]      fifo_now;
+  logic [2:0]      posted_now;
 
   if (UNTRUSTED) begin : g_untrusted
-    assign head_now = RELEASE;
-    assign next_now = RELEASE;
-    assign head_fifo_now = 1'b1;
-    assign head_posted_now = 1'b1;
-    assign next_fifo_now = 1'b1;
-    assign next_posted_now = 1'b1;
+    assign elig_now = {3{RELEASE}};
+    assign fifo_now = '1;
+    assign posted_now = '1;
+    assign head_seq = '0;
 
     logic unused;
     assign unused = ^{mark, frozen, untrusted_none, fifo_read, fifo_write, fifo_wrapped,
                       posted_empty, posted_head_valid, posted_head_seq,
                       head_fifo_seen, head_posted_seen, next_fifo_seen, next_posted_seen};
   end else begin : g_trusted
-    tog_release_elig #(.POSTED(POSTED)) u_head_elig (
-      .drop(head_slot[16]),
-      .seq(head_slot[32:17]),
-      .pmark(head_slot[48:33]),
-      .wait_fifo(head_slot[49]),
-      .position(head_slot[58:50]),
-      .fifo_seen(head_fifo_seen),
-      .posted_seen(head_posted_seen),
-      .mark,
-      .frozen,
-      .untrusted_none,
-      .fifo_read,
-      .fifo_write,
-      .fifo_wrapped,
-      .posted_empty,
-      .posted_head_valid,
-      .posted_head_seq,
-      .elig(head_now),
-      .fifo_ok(head_fifo_now),
-      .posted_ok(head_posted_now)
-    );
+    logic [2:0] fifo_seen;
+    logic [2:0] posted_seen;
 
-    tog_release_elig #(.POSTED(POSTED)) u_next_elig (
-      .drop(next_slot[16]),
-      .seq(next_slot[32:17]),
-      .pmark(next_slot[48:33]),
-      .wait_fifo(next_slot[49]),
-      .position(next_slot[58:50]),
-      .fifo_seen(next_fifo_seen),
-      .posted_seen(next_posted_seen),
-      .mark,
-      .frozen,
-      .untrusted_none,
-      .fifo_read,
-      .fifo_write,
-      .fifo_wrapped,
-      .posted_empty,
-      .posted_head_valid,
-      .posted_head_seq,
-      .elig(next_now),
-      .fifo_ok(next_fifo_now),
-      .posted_ok(next_posted_now)
-    );
+    assign fifo_seen = {1'b0, next_fifo_seen, head_fifo_seen};
+    assign posted_seen = {1'b0, next_posted_seen, head_posted_seen};
+
+    for (genvar k = 0; k < 3; k++) begin : g_elig
+      trusted_link_t word;
+      logic          unused;
+
+      assign word = slot[k][LINK_W-1:0];
+      assign unused = ^{word.beats, word.first};
+
+      tog_release_elig #(.POSTED(POSTED)) u_elig (
+        .seq(word.seq),
+        .pmark(word.pmark),
+        .wait_fifo(word.wait_fifo),
+        .position(word.position),
+        .fifo_seen(fifo_seen[k]),
+        .posted_seen(posted_seen[k]),
+        .mark,
+        .frozen,
+        .untrusted_none,
+        .fifo_read,
+        .fifo_write,
+        .fifo_wrapped,
+        .posted_empty,
+        .posted_head_valid,
+        .posted_head_seq,
+        .elig(elig_now[k]),
+        .fifo_ok(fifo_now[k]),
+        .posted_ok(posted_now[k])
+      );
+
+      if (k == 0) begin : g_head
+        assign head_seq = word.seq;
+      end
+    end
   end
 
-  // slot state
+  // A moved descriptor keeps the eligibility registered for it in N, and one moved up from the
+  // prefetch slot takes what was found for it now.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_reserved <= 1'b0;
-      next_valid <= 1'b0;
-      next_reserved <= 1'b0;
       head_elig <= NONE;
       next_elig <= NONE;
     end else begin
-      head_valid <= popped_head_valid || land_head || append_head;
-      head_reserved <= popped_head_reserved && !land_head;
-      next_valid <= next_valid_next;
-      next_reserved <= next_reserved_next;
-
-      // a moved descriptor keeps the eligibility registered for it in N
-      if (move)
+      if (move[0])
         head_elig <= next_elig;
-      else if (head_load)
+      else if (load[0])
         head_elig <= FRESH;
-      else if (popped_head_valid)
-        head_elig <= head_now;
+      else if (kept_valid[0])
+        head_elig <= elig_now[0];
       else
         head_elig <= NONE;
 
-      if (next_load)
+      if (move[1])
+        next_elig <= elig_now[2];
+      else if (load[1])
         next_elig <= FRESH;
-      else if (popped_next_valid)
-        next_elig <= next_now;
+      else if (kept_valid[1])
+        next_elig <= elig_now[1];
       else
         next_elig <= NONE;
     end
   end
 
-  // rules seen to hold stay held for the descriptor
+  // rules seen to hold stay held for the descriptor in H and N
   always_ff @(posedge clk) begin
-    if (move) begin
-      head_fifo_seen <= next_fifo_seen || next_fifo_now;
-      head_posted_seen <= next_posted_seen || next_posted_now;
-    end else if (head_load) begin
+    if (move[0]) begin
+      head_fifo_seen <= fifo_now[1];
+      head_posted_seen <= posted_now[1];
+    end else if (load[0]) begin
       head_fifo_seen <= 1'b0;
       head_posted_seen <= 1'b0;
     end else begin
-      head_fifo_seen <= head_fifo_seen || head_fifo_now;
-      head_posted_seen <= head_posted_seen || head_posted_now;
+      head_fifo_seen <= fifo_now[0];
+      head_posted_seen <= posted_now[0];
     end
 
-    if (next_load) begin
+    if (move[1]) begin
+      next_fifo_seen <= fifo_now[2];
+      next_posted_seen <= posted_now[2];
+    end else if (load[1]) begin
       next_fifo_seen <= 1'b0;
       next_posted_seen <= 1'b0;
     end else begin
-      next_fifo_seen <= next_fifo_seen || next_fifo_now;
-      next_posted_seen <= next_posted_seen || next_posted_now;
+      next_fifo_seen <= fifo_now[1];
+      next_posted_seen <= posted_now[1];
     end
   end
 
-  // picks outstanding
+  // picks outstanding, with the late pick in the last mux
+  logic [1:0] picks_kept;
+
+  assign picks_kept = picks - 2'(unpick) - 2'(pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       picks <= 2'd0;
+    else if (pick)
+      picks <= picks_kept + 2'd1;
     else
-      picks <= picks + 2'(pick) - 2'(unpick) - 2'(pop);
+      picks <= picks_kept;
   end
 
   // H is picked first, N while H waits for its grant
@@ -285,15 +296,22 @@ module tog_release_queue
 
   assign append_desc = append_slot[SLOT_W-1 -: DESC_W];
 
-  // the store part empties when its last descriptor is refilled and nothing is appended
-  assign stored_keep = stored || append_store;
-  assign stored_drop = refill && !append_store;
+  // Descriptors in the link store. The count keeps the order array off the path that tells
+  // whether a refill takes the last of them.
+  logic [DESC_W:0] store_count;
+  logic [DESC_W:0] store_count_next;
+
+  assign store_count_next = store_count + (DESC_W+1)'(append_store) - (DESC_W+1)'(refill);
+  assign stored_next = store_count_next != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      store_count <= '0;
       stored <= 1'b0;
-    else
-      stored <= stored_keep && !(stored_drop && refill_last);
+    end else begin
+      store_count <= store_count_next;
+      stored <= stored_next;
+    end
   end
 
   // The head moves to its successor one cycle after the refill read, when the order array has
@@ -308,6 +326,6 @@ module tog_release_queue
       store_tail <= append_desc;
   end
 
-  assign empty = !head_valid && !head_reserved && !stored;
+  assign empty = !(|valid) && !(|reserved) && !stored;
 
 endmodule

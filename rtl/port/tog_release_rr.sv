@@ -21,8 +21,13 @@ module tog_release_rr #(
 
   // lowest of them, else the lowest overall
   assign chosen = (|upper) ? upper : request;
-  assign onehot = chosen & (~chosen + 1'b1);
   assign any = |request;
+
+  // each requester yields to any chosen one below it
+  always_comb begin
+    for (int i = 0; i < N; i++)
+      onehot[i] = chosen[i] && !(|(chosen & N'((1 << i) - 1)));
+  end
 
   always_comb begin
     index = '0;

@@ -53,7 +53,8 @@ module tog_store_buffer #(
   logic                        read_done;
   logic                        forward_1;
   logic                        forward_2;
-  logic [WIDTH-1:0]            forward_data_1;
+  logic [DEPTH-1:0]            forward_select;
+  logic [DEPTH-1:0]            forward_select_1;
   logic [WIDTH-1:0]            forward_data_2;
   logic [WIDTH-1:0]            capture;
 
@@ -129,7 +130,9 @@ module tog_store_buffer #(
     assign entry_data[e] = data_q;
   end
 
-  // forwarding, newest first
+  // Forwarding. The entry that holds the read's data is chosen now and read out in the next
+  // cycle: a write of this cycle to the read's index lands in that entry, and an entry is neither
+  // drained in a read cycle nor given to another index while it holds data.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       rd_match[e] = entry_valid[e] && (entry_index[e] == rd_index);
@@ -138,14 +141,13 @@ module tog_store_buffer #(
 
   assign rd_match_write = wr_take && (wr_index == rd_index);
   assign forward = rd_valid && (rd_match_write || (|rd_match));
+  assign forward_select = rd_match_write ? entry_load : rd_match;
 
   always_comb begin
     forward_data = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      forward_data = forward_data | ({WIDTH{rd_match[e]}} & entry_data[e]);
+      forward_data = forward_data | ({WIDTH{forward_select_1[e]}} & entry_data[e]);
     end
-    if (rd_match_write)
-      forward_data = wr_data;
   end
 
   // port register beside the macro
@@ -194,22 +196,19 @@ module tog_store_buffer #(
     end
   end
 
-  logic forward_clk_1;
-  logic forward_clk_2;
+  logic forward_clk;
   logic capture_clk;
 
-  tog_clock_gate u_cg_forward_1 (
-    .clk(clk),
-    .enable(forward),
-    .test_mode(test_mode),
-    .gated_clk(forward_clk_1)
-  );
+  always_ff @(posedge clk) begin
+    if (forward)
+      forward_select_1 <= forward_select;
+  end
 
-  tog_clock_gate u_cg_forward_2 (
+  tog_clock_gate u_cg_forward (
     .clk(clk),
     .enable(forward_1),
     .test_mode(test_mode),
-    .gated_clk(forward_clk_2)
+    .gated_clk(forward_clk)
   );
 
   tog_clock_gate u_cg_capture (
@@ -219,12 +218,8 @@ module tog_store_buffer #(
     .gated_clk(capture_clk)
   );
 
-  always_ff @(posedge forward_clk_1) begin
-    forward_data_1 <= forward_data;
-  end
-
-  always_ff @(posedge forward_clk_2) begin
-    forward_data_2 <= forward_data_1;
+  always_ff @(posedge forward_clk) begin
+    forward_data_2 <= forward_data;
   end
 
   // the macro output is defined only in the cycle after a read

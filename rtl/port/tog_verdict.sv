@@ -2,8 +2,8 @@
 // Verdicts and configuration writes are registered at the partition edge. A verdict takes
 // effect in the next cycle, together with data errors and the commit of a configuration
 // write, and it is judged by the entry as it was, so the write applies on top of it. Every
-// stream compares its own mark with the verdict's, which fits lookup and update into one
-// cycle, and while a stream is frozen its mark output holds as the release limit.
+// stream compares its three marks with the verdict's while the lookup runs, which fits lookup
+// and update into one cycle, and while a stream is frozen its mark output holds as the limit.
 module tog_verdict
   import tog_pkg::*;
 #(
@@ -46,6 +46,9 @@ module tog_verdict
   input  logic                           arriving_valid,
   input  logic [STREAM_W-1:0]            arriving_stream,
   input  logic                           arriving_trusted,
+  input  logic                           waiting_valid,
+  input  logic [STREAM_W-1:0]            waiting_stream,
+  input  logic                           waiting_trusted,
   input  logic [NUM_STREAMS-1:0]         held_any,
   input  logic [NUM_STREAMS-1:0]         held_trusted,
   output logic [NUM_STREAMS*3*SEQ_W-1:0] mark,
@@ -80,6 +83,7 @@ module tog_verdict
   logic [1:0]          verdict_class;
   logic [SID_W-1:0]    verdict_sid;
   logic [SEQ_W-1:0]    verdict_seq;
+  logic [SEQ_W-1:0]    compare_seq;
   logic                config_valid;
   logic [STREAM_W-1:0] config_stream;
   logic [10:0]         config_value;
@@ -99,6 +103,8 @@ module tog_verdict
     verdict_class <= vd_class;
     verdict_sid <= vd_sid;
     verdict_seq <= vd_seq;
+    // a copy for the compares alone
+    compare_seq <= vd_seq;
     if (cfg_valid) begin
       config_stream <= cfg_stream;
       config_value <= cfg_value;
@@ -125,15 +131,16 @@ module tog_verdict
   assign last = last_seq;
 
   // verdict lookup
-  logic                   verdict_hit;
-  logic [NUM_STREAMS-1:0] verdict_select;
-  logic [STREAM_W-1:0]    verdict_stream;
-  logic                   verdict_usable;
-  logic [2:0]             verdict_class_hot;
-  logic [NUM_STREAMS-1:0] verdict_ahead;
-  logic [NUM_STREAMS-1:0] pass_stream;
-  logic [NUM_STREAMS-1:0] verdict_fail;
-  logic                   fail_counted;
+  logic                        verdict_hit;
+  logic [NUM_STREAMS-1:0]      verdict_select;
+  logic [STREAM_W-1:0]         verdict_stream;
+  logic                        verdict_usable;
+  logic [2:0]                  verdict_class_hot;
+  logic [NUM_STREAMS-1:0]      pass_here;
+  logic [NUM_STREAMS-1:0][2:0] verdict_ahead;
+  logic [NUM_STREAMS-1:0][2:0] pass_class;
+  logic [NUM_STREAMS-1:0]      verdict_fail;
+  logic                        fail_counted;
 
   tog_sid_lookup #(.NUM_STREAMS(NUM_STREAMS)) u_lookup (
     .sid(verdict_sid),
@@ -152,26 +159,26 @@ module tog_verdict
     end
   end
 
-  // every stream compares its mark of the verdict's class, zero just after binding
+  // Every mark of every stream is compared with the verdict while the lookup runs, and the
+  // lookup only picks the result. A mark counts as zero just after binding.
   logic [NUM_STREAMS-1:0] pending_bind;
   logic [NUM_STREAMS-1:0] pending_enter;
 
   always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      logic [SEQ_W-1:0] class_mark;
-      class_mark = '0;
       for (int c = 0; c < 3; c++) begin
-        class_mark = class_mark | ({SEQ_W{verdict_class_hot[c]}} & live[s*3 + c]);
+        if (pending_bind[s])
+          verdict_ahead[s][c] = !compare_seq[SEQ_W-1];
+        else
+          verdict_ahead[s][c] = seq_le(live[s*3 + c], compare_seq);
       end
-      if (pending_bind[s])
-        class_mark = '0;
-      verdict_ahead[s] = seq_le(class_mark, verdict_seq);
     end
   end
 
   always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      pass_stream[s] = verdict_usable && verdict_pass && verdict_select[s] && verdict_ahead[s];
+      pass_here[s] = verdict_usable && verdict_pass && verdict_select[s];
+      pass_class[s] = {3{pass_here[s]}} & verdict_class_hot & verdict_ahead[s];
       verdict_fail[s] = verdict_usable && !verdict_pass && verdict_select[s] && run[s] && !failed[s];
     end
   end
@@ -188,7 +195,7 @@ module tog_verdict
     end
   end
 
-  // busy, from the held flags, the TLP arriving and a short guard after it
+  // busy, from the held flags, the TLPs arriving and a short guard after them
   logic [NUM_STREAMS-1:0]      arriving_any;
   logic [NUM_STREAMS-1:0]      arriving_trust;
   logic [NUM_STREAMS-1:0][2:0] guard_any;
@@ -198,8 +205,10 @@ module tog_verdict
 
   always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      arriving_any[s] = arriving_valid && arriving_stream == STREAM_W'(s);
-      arriving_trust[s] = arriving_any[s] && arriving_trusted;
+      arriving_any[s] = (arriving_valid && arriving_stream == STREAM_W'(s))
+                     || (waiting_valid && waiting_stream == STREAM_W'(s));
+      arriving_trust[s] = (arriving_valid && arriving_trusted && arriving_stream == STREAM_W'(s))
+                       || (waiting_valid && waiting_trusted && waiting_stream == STREAM_W'(s));
       busy_any[s] = held_any[s] || guard_any[s] != 3'd0 || arriving_any[s];
       busy_trusted[s] = held_trusted[s] || guard_trusted[s] != 3'd0 || arriving_trust[s];
     end
@@ -297,14 +306,23 @@ module tog_verdict
     end
   end
 
-`ifndef SYNTHESIS
+  // Checks start after the first reset, since the state before it is unknown. The flag is
+  // read by the checks alone, so synthesis drops it.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(cfg_valid && (config_valid || commit_valid)))
         else $error("configuration write before the previous one was done");
     end
   end
-`endif
 
   // commit
   logic commit_in_range;
@@ -418,7 +436,9 @@ module tog_verdict
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      if (write_stream[s])
+      if (!rst_n)
+        sid[s] <= '0;
+      else if (write_stream[s])
         sid[s] <= commit_value[7:0];
     end
   end
@@ -432,32 +452,49 @@ module tog_verdict
     clear_marks <= !rst_n;
   end
 
-  // marks, one gated group per stream
+  // Marks, one gated group per stream. The verdict's compare only steers the last mux in
+  // front of the marks, and the gates open for any pass that names the stream.
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_marks
     logic                  update;
     logic                  mark_load;
+    logic [2:0][SEQ_W-1:0] pass_value;
+    logic [2:0][SEQ_W-1:0] hold_value;
     logic [2:0][SEQ_W-1:0] live_next;
+    logic [2:0][SEQ_W-1:0] mark_next;
+    logic                  limit_clear;
     logic                  live_clk;
     logic                  mark_clk;
 
     // while frozen the mark output holds the limit
-    assign update = clear_marks || pending_bind[s] || pending_enter[s] || pass_stream[s];
+    assign update = clear_marks || pending_bind[s] || pending_enter[s] || pass_here[s];
     assign mark_load = clear_marks || pending_bind[s] || (update && !frozen[s]);
+
+    // binding together with leaving RUN sets the limits to zero
+    assign limit_clear = pending_bind[s] && frozen[s];
 
     always_comb begin
       for (int c = 0; c < 3; c++) begin
         if (clear_marks)
-          live_next[c] = '0;
+          pass_value[c] = '0;
         else if (pending_bind[s])
-          live_next[c] = (pass_stream[s] && verdict_class_hot[c]) ? verdict_seq : '0;
-        else if (pending_enter[s] && pass_stream[s] && verdict_class_hot[c])
-          live_next[c] = seq_over_last[c] ? verdict_seq : entry_last[c];
-        else if (pending_enter[s])
-          live_next[c] = last_ahead[c] ? entry_last[c] : live[s*3 + c];
-        else if (pass_stream[s] && verdict_class_hot[c])
-          live_next[c] = verdict_seq;
+          pass_value[c] = verdict_seq;
+        else if (pending_enter[s] && !seq_over_last[c])
+          pass_value[c] = entry_last[c];
         else
-          live_next[c] = live[s*3 + c];
+          pass_value[c] = verdict_seq;
+
+        if (clear_marks || pending_bind[s])
+          hold_value[c] = '0;
+        else if (pending_enter[s] && last_ahead[c])
+          hold_value[c] = entry_last[c];
+        else
+          hold_value[c] = live[s*3 + c];
+
+        live_next[c] = pass_class[s][c] ? pass_value[c] : hold_value[c];
+        if (limit_clear)
+          mark_next[c] = '0;
+        else
+          mark_next[c] = live_next[c];
       end
     end
 
@@ -482,9 +519,8 @@ module tog_verdict
       live_q <= live_next;
     end
 
-    // binding together with leaving RUN sets the limits to zero
     always_ff @(posedge mark_clk) begin
-      mark_q <= (pending_bind[s] && frozen[s]) ? '0 : live_next;
+      mark_q <= mark_next;
     end
 
     for (genvar c = 0; c < 3; c++) begin : g_class
@@ -543,6 +579,30 @@ module tog_verdict
   assign event_stream[2] = dbe_hit ? dbe_stream : '0;
   assign event_info[2] = 16'(dbe_entry);
 
+  // Every event waits one cycle in a register, which keeps the verdict's lookup off the queue's
+  // gate enables and leaves the order of the events as it was.
+  logic [2:0]               logged_valid;
+  logic [2:0][2:0]          logged_code;
+  logic [2:0][STREAM_W-1:0] logged_stream;
+  logic [2:0][15:0]         logged_info;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      logged_valid <= '0;
+    else
+      logged_valid <= event_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (event_valid[k]) begin
+        logged_code[k] <= event_code[k];
+        logged_stream[k] <= event_stream[k];
+        logged_info[k] <= event_info[k];
+      end
+    end
+  end
+
   // Event queue, entry 0 is the oldest and drives the outputs. The take is registered
   // because err_ready arrives late, so err_valid drops for one cycle after each take
   // while the queue moves up.
@@ -585,24 +645,24 @@ module tog_verdict
 
   always_comb begin
     slot[0] = fifo_count;
-    slot[1] = 4'(fifo_count + 4'(event_valid[0]));
-    slot[2] = 4'(fifo_count + 4'(event_valid[0]) + 4'(event_valid[1]));
-    event_count = 4'(4'(event_valid[0]) + 4'(event_valid[1]) + 4'(event_valid[2]));
+    slot[1] = 4'(fifo_count + 4'(logged_valid[0]));
+    slot[2] = 4'(fifo_count + 4'(logged_valid[0]) + 4'(logged_valid[1]));
+    event_count = 4'(4'(logged_valid[0]) + 4'(logged_valid[1]) + 4'(logged_valid[2]));
     total = 4'(fifo_count + event_count);
     for (int i = 0; i < FIFO_DEPTH; i++) begin
       line_entry[i] = fifo_entry[i];
       line_new[i] = 1'b0;
       for (int k = 0; k < 3; k++) begin
-        if (event_valid[k] && slot[k] == 4'(i)) begin
-          line_entry[i] = '{code: event_code[k], stream: event_stream[k], info: event_info[k]};
+        if (logged_valid[k] && slot[k] == 4'(i)) begin
+          line_entry[i] = '{code: logged_code[k], stream: logged_stream[k], info: logged_info[k]};
           line_new[i] = 1'b1;
         end
       end
     end
     line_entry[FIFO_DEPTH] = '0;
     for (int k = 0; k < 3; k++) begin
-      if (event_valid[k] && slot[k] == 4'(FIFO_DEPTH))
-        line_entry[FIFO_DEPTH] = '{code: event_code[k], stream: event_stream[k], info: event_info[k]};
+      if (logged_valid[k] && slot[k] == 4'(FIFO_DEPTH))
+        line_entry[FIFO_DEPTH] = '{code: logged_code[k], stream: logged_stream[k], info: logged_info[k]};
     end
   end
 
