@@ -252,7 +252,7 @@ module andover_tog
     .out_data(edge_vd[0])
   );
 
-  tog_skid_station #(.WIDTH(BEAT_W)) u_edge_eg0 (
+  tog_skid_station #(.WIDTH(BEAT_W), .CONTROL_W(3)) u_edge_eg0 (
     .clk,
     .rst_n(rst_core_n),
     .test_mode,
@@ -303,7 +303,7 @@ module andover_tog
     .out_data(edge_vd[1])
   );
 
-  tog_skid_station #(.WIDTH(BEAT_W)) u_edge_eg1 (
+  tog_skid_station #(.WIDTH(BEAT_W), .CONTROL_W(3)) u_edge_eg1 (
     .clk,
     .rst_n(rst_core_n),
     .test_mode,
@@ -379,7 +379,7 @@ module andover_tog
     .out_data(edge_vd[2])
   );
 
-  tog_skid_station #(.WIDTH(BEAT_W)) u_edge_eg2 (
+  tog_skid_station #(.WIDTH(BEAT_W), .CONTROL_W(3)) u_edge_eg2 (
     .clk,
     .rst_n(rst_core_n),
     .test_mode,
@@ -455,7 +455,7 @@ module andover_tog
     .out_data(edge_vd[3])
   );
 
-  tog_skid_station #(.WIDTH(BEAT_W)) u_edge_eg3 (
+  tog_skid_station #(.WIDTH(BEAT_W), .CONTROL_W(3)) u_edge_eg3 (
     .clk,
     .rst_n(rst_core_n),
     .test_mode,

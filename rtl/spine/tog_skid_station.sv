@@ -4,7 +4,8 @@
 // may still send one beat in the cycle after the output stalls, and that beat lands in
 // the skid entry.
 module tog_skid_station #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int CONTROL_W = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -32,8 +33,13 @@ module tog_skid_station #(
   logic             skid_load;
   logic             main_valid_d;
   logic             skid_valid_d;
+  logic             main_enable;
   logic             main_clk;
   logic             skid_clk;
+
+  // The leading CONTROL_W bits of the output entry are framing bits that a pin shows,
+  // so they reset to 0 and never read unknown before the first beat.
+  localparam logic [WIDTH-1:0] CONTROL_MASK = ~({WIDTH{1'b1}} >> CONTROL_W);
 
   // transfers this cycle
   assign take = in_valid & ready_q;
@@ -61,9 +67,11 @@ module tog_skid_station #(
   end
 
   // entry clocks
+  assign main_enable = main_load | ~rst_n;
+
   tog_clock_gate u_gate_main (
     .clk,
-    .enable(main_load),
+    .enable(main_enable),
     .test_mode,
     .gated_clk(main_clk)
   );
@@ -78,7 +86,7 @@ module tog_skid_station #(
   // The output entry holds its beat inverted. The kit's flops have only a QN output, and
   // this polarity lets synthesis drop most of the inverters behind the two entries.
   always_ff @(posedge main_clk) begin
-    main_n_q <= ~(skid_select_q ? skid_q : in_data);
+    main_n_q <= ~(skid_select_q ? skid_q : in_data) | (rst_n ? '0 : CONTROL_MASK);
   end
 
   always_ff @(posedge skid_clk) begin
