@@ -6,6 +6,7 @@ THREADS ?= 4
 
 include tools/tools.mk
 include tools/top.mk
+include tools/verify.mk
 
 SIGNOFF ?= signoff
 LEVEL_CONFIGS = signoff/tog_port.toml signoff/andover_tog.toml
