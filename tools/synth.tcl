@@ -56,6 +56,10 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 # depth out of the port paths here, as it will be there.
 set_clock_latency 0 [all_clocks]
 
+# Placement adds wire that the estimate cannot see, so synthesis aims about 40 ps
+# short of the period and leaves that margin to the layout.
+set_layout_estimate -figures {aim 0.946}
+
 synthesize -effort $::env(SYNTH_EFFORT)
 
 # results
