@@ -182,9 +182,16 @@ Release pipeline
 
 Every queue, the FIFO included, holds its head and next descriptor in
 flip-flops, each with its eligibility (none, release or discard) registered every
-cycle. Older descriptors wait in the link store, chained by the order array. When
-the head pops, the next descriptor moves up with its registered eligibility, and
-a link store read refills the next register three cycles later.
+cycle, and two more prefetch slots behind them. Older descriptors wait in the
+link store, chained by the order array. When the head pops, the next descriptor
+moves up with its registered eligibility, and link store reads refill the slots
+behind it, one read a cycle. From a pop to the grant of its refilled successor
+takes eight cycles (four of refill, three of eligibility and arbitration, one of
+grant), so with only head and next a queue fed from the store drained at one TLP
+every four cycles, which is the review's DR-2 rate. With four slots it drains at
+0.5 TLPs a cycle, the stores' own ceiling. The first prefetch slot has its own
+eligibility check, so a descriptor moving up into the next register keeps its
+eligibility.
 
 A round-robin arbiter over the 3 x ``NUM_STREAMS`` + 1 queues picks one TLP a
 cycle in two registered levels, groups of eight and then the groups (DR-2). Each
@@ -209,9 +216,10 @@ one entry a cycle without reading the banks and never waits for egress ready
 (DR-6). The two engines share the payload's read port, and neither can starve the
 other.
 
-Address and write data are registered beside each bank, the read data is
-captured in flip-flops beside the macros, and ECC is corrected there in the next
-cycle (DR-13).
+The check bytes are computed in the tagger, a cycle ahead of the payload write.
+Address and write data are registered beside each bank, the read data of both
+banks is merged into one capture register beside the macros with its syndromes
+formed on the way in, and ECC is corrected in the next cycle (DR-13).
 
 Verdicts
 ~~~~~~~~

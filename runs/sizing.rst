@@ -39,3 +39,10 @@ hold about 14,000 flip-flops. At the planned 24 streams the partition is 1.7
 times the planned 70,000 cells, and 8 streams is the value within the allowed
 range of 8 to 32 that comes nearest, so ``NUM_STREAMS`` is 8. The worst slack
 before any repair is from paths that the placed-timing record takes up.
+
+The fixes that the first bench runs and the first placement called for grew the
+partition to 87,382 cells and 29,074 registers at 8 streams, most of it in two
+more prefetch slots for each queue (about 12,000 cells), which let one queue
+drain at the stores' ceiling. The value of ``NUM_STREAMS`` stays 8, still the
+value nearest 70,000 within the range. The function is complete at that size,
+and nothing was cut to reach it.
