@@ -26,6 +26,13 @@ sdc = ["constraints/andover_tog.func.sdc"]
 name = "shift"
 sdc = ["constraints/andover_tog.shift.sdc"]
 
+# In scan shift every port is timed against the tester's 10 ns clocks.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

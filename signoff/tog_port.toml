@@ -40,6 +40,13 @@ modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
+# In scan shift every port is timed against the tester's 10 ns clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
