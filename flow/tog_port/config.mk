@@ -16,6 +16,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # Set with override, because the platform assigns the list after this file. Plain
 # flops stay barred, and the scan flops and clock gates are free, so that repair and
@@ -27,13 +28,14 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/tog_port.func.sdc
 
 # floorplan
-# The core is 785 rows (211.95 um) high for the 210 um macro columns, and its width
-# puts the placed cells, taps and macros at 63% of it. At 8 streams synthesis gives
-# 12,616 um2 of cells with 26,030 flops, scan adds 0.0729 um2 a flop (1,898 um2),
-# the macros take 14,747 um2, and placement adds about 1,040 um2 of taps and buffers:
-# 30,304 um2 / 0.63 / 211.95 um = 226.9 um.
-export DIE_AREA = 0 0 229.122 214.110
-export CORE_AREA = 1.080 1.080 228.042 213.030
+# The die is 198.0 um wide, so that two partitions and the spine make a top near
+# 520 um wide, and as tall as 63% utilization needs. At 8 streams synthesis gives
+# 14,278 um2 of cells with 29,074 flops, scan adds 0.0729 um2 a flop (2,120 um2),
+# the macros take 14,747 um2, and placement adds about 1,320 um2 of taps and
+# buffers: 32,465 um2 / 0.63 / 195.858 um = 263.1 um. The core's 970 rows
+# (261.9 um) hold that at 63.3%.
+export DIE_AREA = 0 0 198.018 264.060
+export CORE_AREA = 1.080 1.080 196.938 262.980
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -53,14 +55,32 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
-# clock tree, with repair in the hooks once the port budgets follow the tree
+# clock tree
+# BUFx12f in SLVT for the whole tree: its short insertion delay leaves little for
+# the 5% derates to act on, and its thousand or so cells are a small part of the
+# SLVT share. Repair waits for the hooks, where the port budgets follow the tree
+# and both modes are read.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/tog_port.shift.sdc
+
+# Every repair keeps 10 ps of hold in hand, for the top's flat timing, which reads
+# hold inside a block a few picoseconds worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/modes.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
+export GDS_ALLOW_EMPTY = fakeram_.*

@@ -2,9 +2,6 @@
 
 set block [ord::get_db_block]
 
-# clock wires as they will be routed, on M5 and up
-set_wire_rc -clock -layer M5
-
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the registers that feed them. Their clock pins come off the clock net
 # now and join the register tree once it is built.

@@ -9,7 +9,7 @@ proc overlaps {box area} {
 }
 
 # Blockages from the macro script: a channel ends at a macro's west edge, and the
-# room below a column ends at a macro's south edge.
+# room beside a column ends at a macro's south or north edge.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
@@ -26,14 +26,15 @@ foreach blockage [$block getBlockages] {
       lappend channels $blockage
       break
     }
-    if {[$area yMax] == [$box yMin] && [$area xMin] < [$box xMax] && [$area xMax] > [$box xMin]} {
+    if {([$area yMax] == [$box yMin] || [$area yMin] == [$box yMax])
+        && [$area xMin] < [$box xMax] && [$area xMax] > [$box xMin]} {
       lappend below $blockage
       break
     }
   }
 }
 
-# Rows under the room below a column go, so that no row there lacks a tap.
+# Rows under the room beside a column go, so that no row there lacks a tap.
 set cut 0
 foreach blockage $below {
   set area [$blockage getBBox]
