@@ -11,9 +11,9 @@ include tools/verify.mk
 SIGNOFF ?= signoff
 LEVEL_CONFIGS = signoff/tog_port.toml signoff/andover_tog.toml
 
-.PHONY: all model bench mutants early checks ci signoff views clean
+.PHONY: all model bench mutants flow pictures-placed-andover_tog early checks verify ci clean
 
-all: place-tog_port place-andover_tog
+all: flow
 
 # protocol models, outside CI
 model:
@@ -27,7 +27,13 @@ bench:
 	done
 
 mutants:
-	$(SIGNOFF) run signoff/andover_tog.toml --only mutants --out $(BUILD)/signoff/mutants_andover_tog
+	$(SIGNOFF) run signoff/andover_tog.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_andover_tog
+
+# the flow at full size: the partition to its routed views, the top to placement
+flow: final-tog_port abstract-tog_port pictures-tog_port
+	$(MAKE) place-andover_tog pictures-placed-andover_tog
+
+pictures-placed-andover_tog: $(andover_tog_WORK)/pictures/andover_tog_placed.png
 
 # constraints and taps of each placed level
 early: place-tog_port place-andover_tog
@@ -37,7 +43,10 @@ early: place-tog_port place-andover_tog
 # the project's own floorplan and scan checks on the placed levels
 checks: check-tog_port check-andover_tog
 
-ci: bench early checks
+# scan shift through every chain, unknown outputs after reset, netlist against RTL
+verify: scan-sim-tog_port xcheck eqcheck-tog_port
+
+ci: bench mutants flow checks early verify
 
 clean:
 	rm -rf $(BUILD)/*
