@@ -1,8 +1,33 @@
 # Top-level rules beside the level rules of tools.mk, which must be included first
 
-.PHONY: groute-andover_tog
+# laypnr's own settings for the top. Its tree builder spends skew on setup unless
+# bounded, and the top's registers on port paths must stay within 30 ps of the
+# mean. The clock tree's arguments replace the flow's, so the buffer list is
+# passed on from the layout settings.
+andover_tog_LAYPNR_SETTINGS ?= CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew 30'
+
+# The partition's views set the top's outline, its pins and its timing, so the
+# netlist and the floorplan follow them.
+TOG_PORT_VIEW_FILES = $(addprefix $(BUILD)/tog_port/views/,tog_port.lef tog_port_slow.lib tog_port_fast.lib)
+$(andover_tog_NETLIST): $(TOG_PORT_VIEW_FILES)
+$(andover_tog_RESULTS)/2_floorplan.odb: $(TOG_PORT_VIEW_FILES)
+
+.PHONY: groute-andover_tog stage-andover_tog ir-andover_tog
 
 # first global route, with the route usage across the spine and strip
 groute-andover_tog: $(andover_tog_RESULTS)/5_1_grt.odb
 $(andover_tog_RESULTS)/5_1_grt.odb: $(andover_tog_RESULTS)/4_cts.odb
 	$(andover_tog_FLOW) do-5_1_grt
+
+# One stage again from the database that the stage before it saved, such as
+# STAGE=cts, after a change to that stage's settings or hooks alone. Several
+# stages go in order, as STAGE="3_5_place_dp 3_place".
+stage-andover_tog:
+	$(andover_tog_FLOW) $(addprefix do-,$(STAGE))
+
+# static drop on both supplies of the top's grid, from DEF (the placed layout
+# unless given), with each partition drawing its own run's power
+IR_DEF ?= $(andover_tog_WORK)/andover_tog_placed.def
+ir-andover_tog:
+	$(andover_tog_FLOW) run RUN_SCRIPT=$(abspath flow/andover_tog/ir.tcl) RUN_LOG_NAME_STEM=ir \
+	  IR_DEF=$(abspath $(IR_DEF))
