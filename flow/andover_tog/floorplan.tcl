@@ -63,6 +63,20 @@ foreach name [lsort [dict keys $partitions]] {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
+# The link buses turn from the strip into the spine at the spine's two top
+# corners, where the global routes ran over the layers' reserve. The repeaters
+# that placement put there, over a thousand at each corner, took the M2 to M4
+# tracks that the turns need, so no cell is placed within 15 um of either
+# corner. The taps that the next step puts there are taken out again.
+set corner_reach [ord::microns_to_dbu 15.0]
+set north_west [[dict get $partitions u_port0] getBBox]
+set north_east [[dict get $partitions u_port3] getBBox]
+foreach corner_x [list [$north_west xMax] [$north_east xMin]] {
+  set corner_y [$north_west yMax]
+  odb::dbBlockage_create $block [expr {$corner_x - $corner_reach}] [expr {$corner_y - $corner_reach}] \
+    [expr {$corner_x + $corner_reach}] [expr {$corner_y + $corner_reach}]
+}
+
 # pins, then the stations under them
 source [file join $::env(TOP_FLOW_DIR) pins.tcl]
 source [file join $::env(TOP_FLOW_DIR) stations.tcl]

@@ -25,6 +25,14 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: M9 straps drop onto their M6 supply pins
+# partitions
+# pdngen leaves the top grid's M8 off over a block that has a grid of its own,
+# so each partition gets its own M8 under the M9 straps, and M7 straps that
+# cross its M6 supply pins. The V6 cuts stand 78 nm apart, because the default
+# 66 nm breaks the V6 spacing rule.
 define_pdn_grid -name partitions -macro -cells tog_port -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114

@@ -1,0 +1,22 @@
+# Setup and hold repair on the global routes, route use at the cuts, timing of both modes
+
+# The flow's own repair after global routing also buffers every net into the
+# partitions against crosstalk, which no limit asks for: that took 11,000
+# buffers and left the spine too full to route. It is skipped, and timing alone
+# is repaired here, with the nets that the repair touches routed again.
+source [file join $::env(TOP_FLOW_DIR) reports.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+report_modes "global route, before repair"
+
+global_route -start_incremental
+repair_timing_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+write_guides $::env(RESULTS_DIR)/route.guide
+
+estimate_parasitics -global_routing
+source [file join $::env(TOP_FLOW_DIR) cuts.tcl]
+report_modes "global route"
+report_clock_arrivals "global route"
+report_check_types -max_slew -max_capacitance -max_fanout -violators

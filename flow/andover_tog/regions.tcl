@@ -1,0 +1,50 @@
+# New cells into the station regions whose cells they serve
+
+# Repair and the tree add buffers that join no region, and legalization would
+# put them outside, far from the station that they drive. A cell joins a region
+# when every load that it drives is in that region and it already stands in or
+# beside the region's box. Repeaters further out stay where repair put them, or
+# legalization would pull a whole chain into the region.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 5.0]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getRegion] ne "NULL" || [$inst isFixed]} continue
+      if {[[$inst getMaster] getType] ne "CORE"} continue
+      set region ""
+      set loads 0
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+          if {![$load isInputSignal]} continue
+          set load_region [[$load getInst] getRegion]
+          if {$load_region eq "NULL" || ($region ne "" && $load_region ne $region)} {
+            set region "none"
+            break
+          }
+          set region $load_region
+          incr loads
+        }
+        if {[[$output getNet] getBTermCount] > 0} {
+          set region "none"
+        }
+      }
+      if {$loads == 0 || $region eq "none"} continue
+      set box [lindex [$region getBoundaries] 0]
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] - $reach && $x <= [$box xMax] + $reach
+          && $y >= [$box yMin] - $reach && $y <= [$box yMax] + $reach} {
+        $region addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "cells that joined a station region: $joined"
+}
+
+join_regions
