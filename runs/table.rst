@@ -1,0 +1,55 @@
+Runs
+====
+
+One line for each run that decided something. Timing is at the slow corner in
+mode ``func`` with 5% OCV and 25 ps setup uncertainty; hold is the worst of both
+corners. Area is the level's outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Area (um)
+   * - ``partition_first_placement``
+     - ``tog_port``
+     - placement
+     - -272.4
+     - -28.7
+     - not timed
+     - not routed
+     - not routed
+     - 229.1 x 214.1
+   * - ``top_first_global_route``
+     - ``andover_tog``
+     - global route, stand-in partition
+     - -1,354.8
+     - -8.76
+     - +8.5
+     - 15
+     - not routed
+     - 492.4 x 511.9
+   * - ``partition_routed``, placement
+     - ``tog_port``
+     - placement
+     - -366
+     - -79.0
+     - -5.0
+     - not routed
+     - not routed
+     - 198.0 x 264.1
+   * - ``partition_routed``, sign-off
+     - ``tog_port``
+     - detailed route, GDS, views
+     - -72.0
+     - -2.87
+     - +3.9
+     - 2
+     - 0
+     - 198.0 x 264.1
