@@ -79,9 +79,9 @@ module tog_ingress
   logic [1:0][NUM_STREAMS-1:0] skid_failed;
   logic                   skid_push;
   logic                   skid_pop;
-  logic                   head_from_pins;
+  logic                   head_load;
   logic                   head_from_second;
-  logic                   second_from_pins;
+  logic                   second_load;
   logic [1:0]             skid_count_next;
 
   // lookup stage
@@ -163,10 +163,12 @@ module tog_ingress
   assign skid_pop = (skid_count != 2'd0) && tag_free;
   assign tag_load = skid_pop;
 
-  // a full buffer has ready low, so it never takes a beat
-  assign head_from_pins = skid_push && (skid_count == 2'd0 || (skid_count == 2'd1 && skid_pop));
-  assign head_from_second = skid_pop && skid_count == 2'd2;
-  assign second_from_pins = skid_push && skid_count == 2'd1 && !skid_pop;
+  // Each entry copies the pins in every cycle that it can take a beat, and only the count
+  // looks at ig_valid, which keeps the late input off the entries' clock gates. A full buffer
+  // has ready low, so it never takes a beat.
+  assign head_load = skid_count == 2'd0 || skid_pop;
+  assign head_from_second = skid_count == 2'd2;
+  assign second_load = skid_count == 2'd1;
   assign skid_count_next = 2'(skid_count + 2'(skid_push) - 2'(skid_pop));
 
   always_ff @(posedge clk) begin
@@ -184,14 +186,14 @@ module tog_ingress
 
   tog_clock_gate u_cg_head (
     .clk(clk),
-    .enable(head_from_pins || head_from_second),
+    .enable(head_load),
     .test_mode(test_mode),
     .gated_clk(head_clk)
   );
 
   tog_clock_gate u_cg_second (
     .clk(clk),
-    .enable(second_from_pins),
+    .enable(second_load),
     .test_mode(test_mode),
     .gated_clk(second_clk)
   );
@@ -247,10 +249,8 @@ module tog_ingress
       lookup_own_next = lookup_own;
     if (lookup_own_next)
       lookup_sid_next = tag_free ? skid_sid[0] : tag_sid;
-    else if (head_from_second)
-      lookup_sid_next = skid_sid[1];
-    else if (head_from_pins)
-      lookup_sid_next = ig_sid;
+    else if (head_load)
+      lookup_sid_next = head_from_second ? skid_sid[1] : ig_sid;
     else
       lookup_sid_next = skid_sid[0];
   end
