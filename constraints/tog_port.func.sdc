@@ -35,9 +35,15 @@ set outside [at_mean_arrival clk]
 set link_in [get_ports {ig_valid ig_sop ig_eop ig_t ig_sid* ig_hdr* ig_data* eg_ready vd_*}]
 set_input_delay {*}$outside -max 450 $link_in
 set_input_delay {*}$outside -min 0 $link_in
-set link_out [get_ports {ig_ready eg_valid eg_sop eg_eop eg_t eg_sid* eg_hdr* eg_data*}]
-set_output_delay {*}$outside -max 450 $link_out
-set_output_delay {*}$outside -min 0 $link_out
+set_output_delay {*}$outside -max 450 [get_ports ig_ready]
+set_output_delay {*}$outside -min 0 [get_ports ig_ready]
+
+# The egress beat leaves through one mux behind its output entries, and the
+# top's placed hops to the egress stations had about 100 ps to spare, so the
+# egress outputs give the top less of the period.
+set egress_out [get_ports {eg_valid eg_sop eg_eop eg_t eg_sid* eg_hdr* eg_data*}]
+set_output_delay {*}$outside -max 380 $egress_out
+set_output_delay {*}$outside -min 0 $egress_out
 
 # The top retimes the core reset in a register beside this pin, so the reset
 # gets a short budget and the partition most of the period for its fan-out.

@@ -24,6 +24,11 @@ sdc = ["constraints/tog_port.shift.sdc"]
 # to the partition's pins. The top retimes the reset beside its pin, and the scan
 # ports cross the die to the south edge with no station.
 [[timing.port]]
+name = ["eg_valid", "eg_sop", "eg_eop", "eg_t", "eg_sid*", "eg_hdr*", "eg_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
 name = ["ig_*", "eg_*", "vd_*", "cfg_*", "st_*", "err_*", "cnt_*"]
 modes = ["func"]
 input_ns = [0.0, 0.450]
