@@ -332,6 +332,43 @@ onto the partitions' M6 pins. The 3% static IR-drop budget is split into 2% for
 the top's grid from its feed points to the partitions' pins and 1% inside a
 partition, since the two drops add.
 
+Sizes
+-----
+
+The sizing parameter ``NUM_STREAMS`` is 8. Each stream costs the partition about
+3,000 cells, most of them in the four descriptor slots of its three queues and
+their eligibility compares, and the fixed part (payload links and free lists,
+the egress buffer, the bank-side and capture registers, the order array) holds
+about 14,000 flip-flops on its own. At the planned 24 streams the partition came
+to 121,628 cells at its first synthesis, and 8, the lowest value allowed, comes
+nearest the planned 70,000. With the function complete the partition is about
+86,000 cells at synthesis.
+
+The top is about 46,000 cells rather than 30,000. The twelve two-entry link
+stations alone hold about 15,600 flip-flops, since every one of the 651 bits of
+an ingress or egress link is registered twice at each hop (so that valid, data
+and ready are all registered), and the 64-entry error log and the counters of
+four ports hold 3,900 more.
+
+The partition's outline comes from its measured area at 63% utilization. At
+8 streams that is 14,278 um2 of cells, 2,120 um2 more once every flip-flop is a
+scan flip-flop, 14,747 um2 of macros and about 1,320 um2 of taps and placement
+buffers, 32,465 um2 in all. The width is set at 198 um so that the top stays near
+520 um wide, and the height follows at 264 um. The macro columns are 126, 168 and
+210 um tall and stand centred on the east edge, which leaves strips above and
+below them where each bank's data wires cross the columns on every layer.
+
+The top's outline follows from the partition's. Across, two partitions with
+their edge margins and the spine give 2 x (2.16 + 198.0) + 120 = 520.4 um. Up,
+the edge margin, two partitions, the channel and the north strip give
+2.16 + 2 x 264.1 + 12 + 70 = 612.4 um. The 5,336 north pins, on M5 every 96 nm
+and M7 every 256 nm, span 372.6 um, 72% of the edge. The outline is therefore
+1.18 times as tall as it is wide. A square one at this area would be about
+562 um on a side, with the pins over 66% of the edge, and the width that the
+pins alone would set (three quarters of the edge, about 497 um) would make it
+1.3 times as tall. The plan's first estimate of 492 x 512 um rested on 0.14 um2 a
+cell and 70,000 cells a partition, against the measured 0.17 um2 and 86,000.
+
 Latency and throughput
 ----------------------
 
