@@ -100,8 +100,7 @@
   "flow": {
     "config": "flow/andover_tog/config.mk",
     "sdc": [
-      "constraints/andover_tog.func.sdc",
-      "constraints/andover_tog.shift.sdc"
+      "constraints/andover_tog.func.sdc"
     ]
   },
   "goal": {

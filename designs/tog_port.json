@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/tog_port/config.mk",
     "sdc": [
-      "constraints/tog_port.func.sdc",
-      "constraints/tog_port.shift.sdc"
+      "constraints/tog_port.func.sdc"
     ]
   },
   "goal": {
