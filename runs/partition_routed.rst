@@ -99,3 +99,30 @@ in the RTL: no input port reaches a clock-gate enable. The ``eg_data`` outputs
 miss the 450 ps output budget by up to 17 ps from the output register.
 
 Floorplan to GDS took 6.5 minutes on four threads.
+
+Second routed layout
+--------------------
+
+The ingress skid entries now load whenever they could take a beat, so
+``ig_valid`` reaches only the count and ready, and the egress output became two
+entries behind a five-slot buffer, so ``eg_ready`` moves only a read pointer and
+its copies. No input port reaches a clock-gate enable. The egress outputs'
+budget went from 450 to 380 ps, since the top's placed hops to the egress
+stations had about 100 ps to spare. The same flow then gave, from the same
+outline:
+
+.. code-block:: text
+
+   placement, ideal clocks, before timing repair   WNS -295.2 ps  TNS -69.8 ns
+   global route                                    WNS 0          TNS 0
+   detailed route                                  0 violations, 0 antenna violations
+   sign-off --only slack,electrical:
+   PASS  slack        36 of 36 items passed
+         setup_slack_ns=0.002834 hold_slack_ns=0.003591
+   FAIL  electrical   port_buffers: scan_out[0], scan_out[1] meet logic with no buffer
+
+Timing repair runs after the tree, so the placement figure is the unrepaired
+netlist's, dominated as before by the read-select register that fans out to 576
+syndrome muxes. The sign-off timing of the routed partition meets in both modes
+at every corner. Two chain ends reach their scan outputs with no buffer, which
+the electrical check fails; the stitch must end each chain on a buffer.

@@ -53,3 +53,12 @@ corners. Area is the level's outline.
      - 2
      - 0
      - 198.0 x 264.1
+   * - ``partition_routed``, second layout
+     - ``tog_port``
+     - detailed route, GDS, views
+     - +2.8
+     - 0
+     - +3.6
+     - 4
+     - 0
+     - 198.0 x 264.1
