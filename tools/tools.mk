@@ -52,7 +52,7 @@ OPENROAD ?= openroad
 # session of its own, from the SDC without its driving cells.
 define write_views
 	mkdir -p $($(1)_WORK)/views
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/$(1)/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract_$$corner \
 	    CORNERS=$$corner SDC_NO_DRIVER=1 LEVEL_SDC=$(abspath $($(1)_SDC)) VIEWS_DIR=$($(1)_WORK)/views \
 	    ABSTRACT_SOURCE=$(2) || exit 1; \
@@ -145,7 +145,7 @@ $$($(1)_WORK)/final/$(1).gds: $$($(1)_RESULTS)/6_final.odb scripts/gds_pins.py
 # files from the tree's database, so that the top can start before routing.
 $(1)_ABSTRACT_SOURCE ?= 6_final
 abstract-$(1): $$($(1)_WORK)/views/$(1).lef
-$$($(1)_WORK)/views/$(1).lef: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_SOURCE).odb flow/$(1)/abstract.tcl
+$$($(1)_WORK)/views/$(1).lef $$($(1)_WORK)/views/$(1)_typical.lib &: $$($(1)_RESULTS)/$$($(1)_ABSTRACT_SOURCE).odb flow/$(1)/abstract.tcl
 	$$(call write_views,$(1),$$($(1)_ABSTRACT_SOURCE))
 early-views-$(1): $$($(1)_RESULTS)/4_cts.odb
 	$$(call write_views,$(1),4_cts)
