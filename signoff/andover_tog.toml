@@ -10,7 +10,7 @@ gds = "build/andover_tog/final/andover_tog.gds"
 name = "tog_port"
 lef = "build/tog_port/views/tog_port.lef"
 gds = "build/tog_port/final/tog_port.gds"
-lib = { slow = "build/tog_port/views/tog_port_slow.lib", fast = "build/tog_port/views/tog_port_fast.lib" }
+lib = { slow = "build/tog_port/views/tog_port_slow.lib", typical = "build/tog_port/views/tog_port_typical.lib", fast = "build/tog_port/views/tog_port_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
