@@ -59,11 +59,10 @@ set_output_delay {*}$register -max 2000 $reg_out
 set_output_delay {*}$register -min 0 $reg_out
 
 # Scan ports are idle in this mode, and their paths run from a partition's
-# chain end across the die with no station, so they keep a bound of one
-# period from the tester's edge.
-set_input_delay {*}$core -max 0 [get_ports scan_in*]
+# chain end across the die with no station, so they keep a short budget.
+set_input_delay {*}$core -max 100 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 0 [get_ports scan_out*]
+set_output_delay {*}$core -max 100 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # Reset pins are asynchronous and reach only the reset synchronizers, so each

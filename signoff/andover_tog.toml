@@ -26,6 +26,13 @@ sdc = ["constraints/andover_tog.func.sdc"]
 name = "shift"
 sdc = ["constraints/andover_tog.shift.sdc"]
 
+# Scan ports are idle in the functional mode and keep a bound.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
 # In scan shift every port is timed against the tester's 10 ns clocks.
 [[timing.port]]
 name = "*"

@@ -9,22 +9,27 @@ level `andover_tog` is a spine of register stations, the register port, the
 register file and the error log. The partition `tog_port` is hardened once and
 placed four times.
 
-![placed partition](runs/pictures/tog_port_placed.png)
+![routed partition](runs/pictures/tog_port_routed.png)
 
 The design is not signed off. Its state is in `runs/`, and every open item of
 sign-off is listed in `signoff/pending`.
 
 ## Targets and results
 
+Figures name the run that gave them (records in `runs/`).
+
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner with 5% OCV | 740.7 ps | see `runs/table.rst` | placement runs |
+| core clock, partition, slow corner, 5% OCV | 740.7 ps | setup +2.8 ps, hold +3.6 ps, both modes, all corners | sign-off slack check on the second routed partition (`runs/partition_routed.rst`) |
+| core clock, top | 740.7 ps | not yet routed; see `runs/table.rst` | top placement |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
-| verdict to first released beat, far ports | at most 16 cycles | 15 | bench `latency`, sign-off bench check |
-| partition utilization | 63% | see `runs/table.rst` | placement runs |
-| channels between partitions | at most 12 um | see `runs/table.rst` | top placement |
-| SLVT share of cells | at most 25% | see `runs/table.rst` | placement runs |
-| static IR drop | 3% in all | not measured yet | |
+| verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
+| partition utilization | 63% | 63.3% | partition placement check |
+| channels between partitions | at most 12 um | 11.84 um | top placement check |
+| north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
+| SLVT share of cells | at most 25% | 4.3% (partition) | partition placement check |
+| static IR drop | 3% in all (2% top, 1% partition) | not measured | |
+| testbench mutants | 85% of 30, 70% of 20 in control | 70% and 65% | sign-off mutant check (open) |
 
 ## Documents
 
