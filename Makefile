@@ -17,7 +17,7 @@ all: flow
 
 # protocol models, outside CI
 model:
-	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -f model/Makefile model MODEL_BUILD=$(abspath $(BUILD))/model
 
 # testbench on the RTL, at each level
 bench:

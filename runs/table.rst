@@ -62,3 +62,12 @@ corners. Area is the level's outline.
      - 4
      - 0
      - 198.0 x 264.1
+   * - ``top_placement``
+     - ``andover_tog``
+     - placement; tree and global route not settled
+     - -450.4 (placement), -151 (global route)
+     - -5.4 (placement), -10.1 (global route)
+     - not judged
+     - not judged
+     - not routed
+     - 520.4 x 612.4
