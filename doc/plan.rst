@@ -444,7 +444,13 @@ Verification
 
 The release and purge protocol is model-checked in Murphi: one model of the
 messages and one of the scheduler's pipeline with its tables, both at the
-smallest size at which requests collide. The self-checking testbench is written
+smallest size at which requests collide. As the specification stands, the
+message model fails. A fail that arrives for a bound stream outside RUN, ahead of
+the TLP that it speaks for, is only counted, so once the stream enters RUN that
+TLP arrives trusted and leaves on a later pass for the same number, although the
+engine has failed it. The model's switches carry the proposed changes (keeping
+an early fail, and others), and this rule is open in the specification until the
+variant with the change is checked and the tests follow. The self-checking testbench is written
 from the interface document against a reference model. Its runs are listed in
 the testbench's own file, and the review table says which run covers each
 finding.
