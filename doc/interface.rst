@@ -223,7 +223,7 @@ Timing of a verdict
 Stream configuration
 --------------------
 
-Each port has ``NUM_STREAMS`` stream entries (24 in this design). An entry has a
+Each port has ``NUM_STREAMS`` stream entries (8 in this design). An entry has a
 stream ID, a bound bit and a lock state.
 
 .. list-table::

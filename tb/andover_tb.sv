@@ -269,6 +269,18 @@ module andover_tb;
   bit after_reset_verdict [4];
   logic [7:0] after_reset_sid [4];
 
+  // streams of the buffer fills
+  int full_entry [4];
+  logic [7:0] full_sid [4];
+  tog_tlp full_tlp [4];
+  int full_beyond [4];
+  int fill_entry [3] = '{1, 3, 5};
+  int burst_entry [5] = '{0, 1, 2, 4, 5};
+  logic [7:0] fill_sid [4][3];
+  // Associative, because Verilator drops pushes to a fixed array of queues of two dimensions.
+  tog_tlp fill_held [int][$];
+  int fill_turn [4];
+
   // measurement
   longint eg_beats [4];
   longint eg_tlps [4];
@@ -284,6 +296,7 @@ module andover_tb;
   longint last_raise_cycle;
   longint last_ack_cycle;
   int last_ack_edges;
+  realtime reg_idle_time;
 
   // ------------------------------------------------------------------
   // clocks
@@ -795,7 +808,10 @@ module andover_tb;
     string kind;
     kind = we ? "write" : "read";
     rdata = 32'd0;
-    @(posedge reg_clk);
+
+    // A request may rise on the edge that saw the last acknowledge fall.
+    if ($realtime != reg_idle_time)
+      @(posedge reg_clk);
     reg_req <= 1'b1;
     reg_we <= we;
     reg_addr <= addr;
@@ -834,6 +850,8 @@ module andover_tb;
     end while (reg_ack && waited < REG_TIMEOUT);
     if (reg_ack)
       error($sformatf("reg_ack of 0x%08h stays high after reg_req fell", addr));
+    else
+      reg_idle_time = $realtime;
   endtask
 
   task automatic reg_access(input bit we, input logic [31:0] addr, input logic [31:0] wdata,
@@ -980,6 +998,25 @@ module andover_tb;
 
   function automatic logic [7:0] unbound_sid(int p, int j);
     return 8'(200 + p * 10 + j);
+  endfunction
+
+  // stream IDs by entry, apart from those above on every port
+  function automatic logic [7:0] entry_sid(int e);
+    return 8'(172 + e);
+  endfunction
+
+  function automatic int class_kind(logic [1:0] cls, bit with_data);
+    case (cls)
+      POSTED: return with_data ? tog_tlp::KIND_MWR : tog_tlp::KIND_MSG;
+      NONPOSTED: return with_data ? tog_tlp::KIND_CFGWR : tog_tlp::KIND_MRD;
+      default: return with_data ? tog_tlp::KIND_CPLD : tog_tlp::KIND_CPL;
+    endcase
+  endfunction
+
+  // passes up to the last number each class has taken
+  function automatic void pass_all(int p, logic [7:0] sid);
+    for (int c = 0; c < 3; c++)
+      verdict_later(p, 1'b1, 2'(c), sid, engine[p].count[sid][c]);
   endfunction
 
   // ------------------------------------------------------------------
@@ -1593,18 +1630,197 @@ module andover_tb;
   // ------------------------------------------------------------------
   // purge (DR-4, DR-6)
 
+  // Long writes with verdicts withheld until the ingress stalls inside a TLP (DR-6).
+  task automatic fill_to_stall(int p);
+    bit found;
+    int n;
+    longint first;
+    first = ig_beats[p];
+    for (int k = 0; k < 58; k++)
+      void'(send(p, tog_tlp::KIND_MWR, 8, full_sid[p], 1'b1));
+    found = 1'b0;
+    n = 0;
+    last_taken[p] = cyc;
+    while (!found && n < 6000) begin
+      if (send_q[p].size() < 2)
+        void'(send(p, tog_tlp::KIND_MWR, 64, full_sid[p], 1'b1));
+      @(posedge clk);
+      n++;
+      found = (cur[p] != null) && (cyc - last_taken[p] > 100);
+    end
+    full_tlp[p] = cur[p];
+    full_beyond[p] = int'(ig_beats[p] - first) - 512;
+    if (!found)
+      error($sformatf("port %0d: ingress never stalled with verdicts withheld", p));
+    else if (cur_beat[p] == 0)
+      error($sformatf("port %0d: ingress stalled at a TLP boundary; the stall inside a TLP is not reached", p));
+    else
+      $display("port %0d: ingress stalled on beat %0d of %s at cycle %0d", p, cur_beat[p], full_tlp[p].describe(),
+               cyc);
+  endtask
+
+  // Send count TLPs that take the given number of payload entries, in triplets of a 3-beat write,
+  // a read without data and a 3-beat completion, each triplet on the next of the three streams.
+  task automatic fill_send(int p, int count, int entries, output tog_tlp last);
+    int k;
+    int beats;
+    while (count > 0) begin
+      k = fill_turn[p] % 3;
+      if (count > 3) begin
+        fill_held[p * 3 + k].push_back(send(p, tog_tlp::KIND_MWR, 3, fill_sid[p][k], 1'b1));
+        fill_held[p * 3 + k].push_back(send(p, tog_tlp::KIND_MRD, 1, fill_sid[p][k], 1'b1));
+        last = send(p, tog_tlp::KIND_CPLD, 3, fill_sid[p][k], 1'b1);
+        count -= 3;
+        entries -= 6;
+      end
+      else begin
+        beats = (count == 1) ? entries : entries / count;
+        if (beats > 64)
+          beats = 64;
+        if (beats == 0)
+          last = send(p, tog_tlp::KIND_MRD, 1, fill_sid[p][k], 1'b1);
+        else
+          last = send(p, (count == 2) ? tog_tlp::KIND_CPLD : tog_tlp::KIND_MWR, beats, fill_sid[p][k], 1'b1);
+        count--;
+        entries -= beats;
+      end
+      fill_held[p * 3 + k].push_back(last);
+      fill_turn[p]++;
+    end
+  endtask
+
+  function automatic int entries_of(tog_tlp held [$]);
+    int n;
+    n = 0;
+    foreach (held[i])
+      if (held[i].has_data)
+        n += held[i].beats;
+    return n;
+  endfunction
+
+  // The first fill leaves two payload entries free, so that the descriptors alone stop the
+  // ingress. The reads that the link's stations then take must match the beats that
+  // fill_to_stall got in beyond 512 entries. Every refill takes all 512 entries and 256 descriptors.
+  task automatic fill_port(int p);
+    tog_tlp last;
+    tog_tlp extra [$];
+    int freed;
+    int entries;
+    int taken;
+    bit found;
+    int n;
+    fill_turn[p] = 0;
+    fill_send(p, 256, 510, last);
+    wait_status(last, tog_tlp::HELD, 1500, "eop taken with 256 descriptors and 510 entries held");
+    found = 1'b0;
+    n = 0;
+    while (!found && n < 400) begin
+      if (send_q[p].size() == 0)
+        extra.push_back(send(p, tog_tlp::KIND_MRD, 1, unbound_sid(p, 1), 1'b0));
+      @(posedge clk);
+      n++;
+      found = (cur[p] != null) && (cyc - last_taken[p] > 60);
+    end
+    taken = 0;
+    foreach (extra[i])
+      if (extra[i].status != tog_tlp::QUEUED)
+        taken++;
+    $display("port %0d: 256 TLPs held at cycle %0d, %0d more taken by the link", p, cyc, taken);
+    if (!found)
+      error($sformatf("port %0d: ingress never stopped with 256 TLPs held", p));
+    else if (taken != full_beyond[p])
+      error($sformatf("port %0d: the link takes %0d TLPs beyond 256 descriptors but %0d beats beyond 512 entries",
+                      p, taken, full_beyond[p]));
+
+    entries = 2;
+    for (int k = 0; k < 3; k++) begin
+      pass_all(p, fill_sid[p][k]);
+      freed = fill_held[p * 3 + k].size();
+      entries += entries_of(fill_held[p * 3 + k]);
+      fill_held[p * 3 + k].delete();
+      fill_send(p, freed, entries, last);
+      wait_status(last, tog_tlp::HELD, 1500, "eop taken with the buffer full again");
+      $display("port %0d: full again at cycle %0d after %0d TLPs of sid 0x%02h left", p, cyc, freed, fill_sid[p][k]);
+      entries = 0;
+    end
+    for (int k = 0; k < 3; k++) begin
+      pass_all(p, fill_sid[p][k]);
+      fill_held[p * 3 + k].delete();
+    end
+    wait_left(last, 2000);
+  endtask
+
+  // Egress held low while the three fill streams fail, each arbiter group holding covered TLPs
+  // that wait for the egress beside ones to purge (110 in one queue of stream 0). Discards never
+  // wait for the egress and a port purges about 0.5 TLPs a cycle, so COUNT[5] counts them all
+  // once the purge grace has passed.
+  task automatic purge_beside_releases();
+    tog_tlp last [4];
+    longint start;
+    logic [1:0] many;
+    logic [1:0] other;
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 0;
+      many = (p % 2 == 0) ? NONPOSTED : COMPLETION;
+      other = (p % 2 == 0) ? COMPLETION : NONPOSTED;
+      for (int k = 0; k < 20; k++)
+        void'(send(p, class_kind(NONPOSTED, k % 4 == 0), 1, fill_sid[p][2], 1'b1));
+      for (int k = 0; k < 20; k++) begin
+        void'(send(p, class_kind(POSTED, k % 2 == 0), 1, fill_sid[p][0], 1'b1));
+        void'(send(p, class_kind(POSTED, k % 2 == 1), 1, fill_sid[p][2], 1'b1));
+      end
+      for (int k = 0; k < 110; k++)
+        void'(send(p, class_kind(many, k % 8 == 0), 1, fill_sid[p][0], 1'b1));
+      for (int k = 0; k < 6; k++) begin
+        void'(send(p, class_kind(other, k % 2 == 0), 1, fill_sid[p][0], 1'b1));
+        void'(send(p, class_kind(COMPLETION, k % 2 == 1), 1, fill_sid[p][2], 1'b1));
+        for (int c = 0; c < 3; c++)
+          last[p] = send(p, class_kind(2'(c), k % 2 == 0), 1, fill_sid[p][1], 1'b1);
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      wait_stored(last[p]);
+
+    // covered TLPs eligible together, so that several groups hold a release as the egress fills
+    for (int p = 0; p < 4; p++) begin
+      verdict_later(p, 1'b1, POSTED, fill_sid[p][0], engine[p].count[fill_sid[p][0]][POSTED]);
+      verdict_later(p, 1'b1, POSTED, fill_sid[p][2], engine[p].count[fill_sid[p][2]][POSTED]);
+      verdict_later(p, 1'b1, NONPOSTED, fill_sid[p][2], engine[p].count[fill_sid[p][2]][NONPOSTED]);
+    end
+    cycles(40);
+
+    // fails 90 cycles apart, so each port's reads come as its grace ends
+    start = cyc;
+    for (int p = 0; p < 4; p++) begin
+      while (cyc < start + 90 * p)
+        @(posedge clk);
+      for (int k = 0; k < 3; k++)
+        verdict_later(p, 1'b0, 2'(k), fill_sid[p][k], 16'd0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      while (cyc < start + 90 * p + tog_port_model::PURGE_GRACE + 40)
+        @(posedge clk);
+      reg_read(count_addr(p, 5), value);
+      if (!model[p].purges_counted(value))
+        error($sformatf("port %0d: COUNT[5] is %0d with the purge grace over and the egress held (%s)", p, value,
+                        model[p].purges_describe()));
+      stream_check(p, fill_entry[1]);
+    end
+    for (int p = 0; p < 4; p++)
+      ready_percent[p] = 100;
+  endtask
+
   task automatic test_purge();
     tog_tlp posted [4][$];
     tog_tlp nonposted [4][$];
     tog_tlp late [$];
-    tog_tlp stalled;
+    tog_tlp again [$];
     tog_tlp near [4];
     logic [7:0] sid;
     longint presented;
     int e;
     int p;
-    int n;
-    bit found;
     watchdog = 60000;
     e = entry_of(0, 1);
 
@@ -1679,58 +1895,50 @@ module andover_tb;
         error($sformatf("port 1: posted %0d left after its stream left RUN", k + 1));
     stream_check(p, e);
 
-    // port 2: full buffer, leave RUN
-    p = 2;
-    sid = sid_of(p, 0);
-    bind_stream(p, e, sid, RUN);
-    for (int k = 0; k < 58; k++)
-      void'(send(p, tog_tlp::KIND_MWR, 8, sid, 1'b1));
-    found = 1'b0;
-    n = 0;
-    last_taken[p] = cyc;
-    while (!found && n < 6000) begin
-      if (send_q[p].size() < 2)
-        void'(send(p, tog_tlp::KIND_MWR, 64, sid, 1'b1));
-      @(posedge clk);
-      n++;
-      found = (cur[p] != null) && (cyc - last_taken[p] > 100);
+    // every port: full buffer, leave RUN
+    for (int i = 0; i < 4; i++) begin
+      full_entry[i] = (i == 2) ? e : 6;
+      full_sid[i] = (i == 2) ? sid_of(i, 0) : entry_sid(6);
+      bind_stream(i, full_entry[i], full_sid[i], RUN);
     end
-    stalled = cur[p];
-    if (!found)
-      error("port 2: ingress never stalled with verdicts withheld");
-    else if (cur_beat[p] == 0)
-      error("port 2: ingress stalled at a TLP boundary; the stall inside a TLP is not reached");
-    else
-      $display("port 2: ingress stalled on beat %0d of %s at cycle %0d", cur_beat[p], stalled.describe(), cyc);
-    ready_percent[p] = 0;
+    fork
+      fill_to_stall(0);
+      fill_to_stall(1);
+      fill_to_stall(2);
+      fill_to_stall(3);
+    join
+    for (int i = 0; i < 4; i++)
+      ready_percent[i] = 0;
     cycles(8);
-    set_state(p, e, LOCKED, 1'b0);
-    $display("port 2: leave-RUN write acknowledged %0d reg_clk cycles after the request", last_ack_edges);
-    if (last_ack_edges > 200)
-      error($sformatf("port 2: leave-RUN write acknowledged after %0d reg_clk cycles, above 200",
-                      last_ack_edges));
-    if (stalled != null)
-      wait_status(stalled, tog_tlp::HELD, 2000, "eop taken after leaving RUN");
+    for (int i = 0; i < 4; i++) begin
+      set_state(i, full_entry[i], LOCKED, 1'b0);
+      $display("port %0d: leave-RUN write acknowledged %0d reg_clk cycles after the request", i, last_ack_edges);
+      if (last_ack_edges > 200)
+        error($sformatf("port %0d: leave-RUN write acknowledged after %0d reg_clk cycles, above 200", i,
+                        last_ack_edges));
+    end
+    for (int i = 0; i < 4; i++)
+      if (full_tlp[i] != null)
+        wait_status(full_tlp[i], tog_tlp::HELD, 2000, "eop taken after leaving RUN");
     cycles(100);
-    ready_percent[p] = 100;
+    for (int i = 0; i < 4; i++)
+      ready_percent[i] = 100;
 
-    // A covered TLP stored 0, 2 or 4 cycles before a fail is held, so it leaves under the frozen
-    // limit (ports 0, 1 and 3).
+    // A covered TLP stored 0, 2, 3 or 4 cycles before a fail is held, so it leaves under the
+    // frozen limit.
     e = entry_of(1, 2);
     for (int i = 0; i < 4; i++) begin
-      if (i == 2)
-        continue;
       bind_stream(i, e, sid_of(i, 1), RUN);
       verdict_later(i, 1'b1, POSTED, sid_of(i, 1), 16'd2);
     end
     cycles(10);
     for (int i = 0; i < 4; i++) begin
-      if (i == 2)
-        continue;
       void'(send(i, tog_tlp::KIND_MWR, 1, sid_of(i, 1), 1'b1));
       near[i] = make_tlp(i, tog_tlp::KIND_MWR, 1, sid_of(i, 1), 1'b1);
       pair_tlp[i] = near[i];
       pair_delay[i] = (i == 3) ? 4 : 2 * i;
+      if (i == 2)
+        pair_delay[i] = 3;
       pair_pass[i] = 1'b0;
       pair_class[i] = NONPOSTED;
       pair_seq[i] = 16'd0;
@@ -1738,8 +1946,6 @@ module andover_tb;
     end
     cycles(40);
     for (int i = 0; i < 4; i++) begin
-      if (i == 2)
-        continue;
       if (near[i].sop_cycle + pair_delay[i] != dv_presented[i])
         error($sformatf("bench: port %0d fail at cycle %0d, TLP at cycle %0d", i, dv_presented[i],
                         near[i].sop_cycle));
@@ -1750,24 +1956,81 @@ module andover_tb;
     end
     e = entry_of(0, 1);
 
-    // back to RUN
+    // The buffer fill runs on every port while ports 0 and 3 go back to RUN.
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++) begin
+        fill_sid[p][k] = entry_sid(fill_entry[k]);
+        bind_stream(p, fill_entry[k], fill_sid[p][k], RUN);
+      end
+    fork
+      fill_port(0);
+      fill_port(1);
+      fill_port(2);
+      fill_port(3);
+      begin
+        for (int i = 0; i < 4; i += 3) begin
+          set_state(i, e, LOCKED, 1'b1);
+          stream_check(i, e);
+        end
+        cycles(tog_port_model::PURGE_GRACE);
+        for (int i = 0; i < 4; i += 3)
+          set_state(i, e, RUN, 1'b1);
+      end
+    join
     for (int i = 0; i < 4; i += 3) begin
-      set_state(i, e, LOCKED, 1'b1);
-      stream_check(i, e);
-    end
-    cycles(tog_port_model::PURGE_GRACE);
-    for (int i = 0; i < 4; i += 3) begin
-      set_state(i, e, RUN, 1'b1);
       engine[i].set_policy(sid_of(i, 0), 1'b1, 20, 40, 0);
       for (int k = 0; k < 6; k++)
-        void'(send(i, (k % 2 == 1) ? tog_tlp::KIND_MRD : tog_tlp::KIND_MWR, 1, sid_of(i, 0), 1'b1));
+        again.push_back(send(i, (k % 2 == 1) ? tog_tlp::KIND_MRD : tog_tlp::KIND_MWR, 1, sid_of(i, 0), 1'b1));
     end
+    foreach (again[i])
+      wait_left(again[i], 400);
+
+    purge_beside_releases();
     drain(3000);
     final_checks(1'b1);
   endtask
 
   // ------------------------------------------------------------------
   // run_entry (DR-3)
+
+  // Every port enters RUN with a pass ahead of the last number in each class, so each class's
+  // mark must keep the pass and release the next two TLPs at once.
+  task automatic early_classes(int e);
+    tog_tlp earlier [$];
+    tog_tlp ahead [4][$];
+    logic [7:0] sid;
+    sid = entry_sid(e);
+    for (int p = 0; p < 4; p++) begin
+      bind_stream(p, e, sid, LOCKED);
+      for (int c = 0; c < 3; c++)
+        for (int k = 0; k < 2; k++)
+          earlier.push_back(send(p, class_kind(2'(c), k == 1), 1 + k, sid, 1'b1));
+    end
+    foreach (earlier[i])
+      wait_left(earlier[i], 1000);
+
+    for (int p = 0; p < 4; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        ahead[p].push_back(make_tlp(p, class_kind(2'(c), 1'b0), 1, sid, 1'b1));
+        ahead[p].push_back(make_tlp(p, class_kind(2'(c), 1'b1), 2, sid, 1'b1));
+        verdict_later(p, 1'b1, 2'(c), sid, ahead[p][$].engine_seq);
+      end
+    end
+    cycles(20);
+
+    for (int p = 0; p < 4; p++) begin
+      set_state(p, e, RUN, 1'b0);
+      foreach (ahead[p][i])
+        send_q[p].push_back(ahead[p][i]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      foreach (ahead[p][i]) begin
+        wait_left(ahead[p][i], 400);
+        if (ahead[p][i].out_cycle == 0 || ahead[p][i].out_cycle - ahead[p][i].eop_cycle > 40)
+          error($sformatf("port %0d: %s did not leave at once on its early pass", p, ahead[p][i].describe()));
+      end
+    end
+  endtask
 
   task automatic test_run_entry();
     tog_tlp early [$];
@@ -1829,6 +2092,9 @@ module andover_tb;
     gen_trusted_percent[2] = 40;
     cycles(400);
     gen_on[2] = 1'b0;
+
+    // every class on every port, while port 0 waits for its late passes
+    early_classes(4);
 
     // late passes free nothing
     wait_left(trusted[9], 2000);
@@ -1922,22 +2188,73 @@ module andover_tb;
   // ------------------------------------------------------------------
   // order (DR-9)
 
-  task automatic test_order();
+  // count TLPs of each class, passed ahead so that they leave as they come
+  task automatic numbers_flow(int p, logic [7:0] sid, int count);
+    tog_tlp last;
+    for (int c = 0; c < 3; c++)
+      verdict_later(p, 1'b1, 2'(c), sid, engine[p].count[sid][c] + 16'(count));
+    for (int k = 0; k < count; k++)
+      for (int c = 0; c < 3; c++)
+        last = send(p, class_kind(2'(c), k % 4 == 1), 1, sid, 1'b1);
+    wait_left(last, 6 * count + 400);
+  endtask
+
+  // Two groups of held writes, each followed by reads and completions passed at once. Once the
+  // first writes are passed, the second reads and completions come up from the link store while
+  // the later writes are still held, and must keep waiting.
+  task automatic numbers_hold(int p, logic [7:0] sid, int writes, int behind);
+    tog_tlp first_posted [$];
+    tog_tlp posted [$];
+    tog_tlp first [$];
+    tog_tlp waiting [$];
+    for (int k = 0; k < writes; k++)
+      first_posted.push_back(send(p, tog_tlp::KIND_MWR, 1 + k % 2, sid, 1'b1));
+    for (int k = 0; k < 4; k++) begin
+      first.push_back(send(p, class_kind(NONPOSTED, k % 2 == 1), 1, sid, 1'b1));
+      first.push_back(send(p, class_kind(COMPLETION, k % 2 == 0), 1, sid, 1'b1));
+    end
+    for (int k = 0; k < writes; k++)
+      posted.push_back(send(p, tog_tlp::KIND_MWR, 1 + k % 2, sid, 1'b1));
+    for (int k = 0; k < behind; k++) begin
+      waiting.push_back(send(p, class_kind(NONPOSTED, k % 3 == 2), 1, sid, 1'b1));
+      waiting.push_back(send(p, class_kind(COMPLETION, k % 2 == 1), 1 + k % 2, sid, 1'b1));
+    end
+    verdict_later(p, 1'b1, NONPOSTED, sid, engine[p].count[sid][NONPOSTED]);
+    verdict_later(p, 1'b1, COMPLETION, sid, engine[p].count[sid][COMPLETION]);
+    wait_stored(waiting[$]);
+    cycles(20);
+    verdict_later(p, 1'b1, POSTED, sid, first_posted[$].engine_seq);
+    foreach (first[i])
+      wait_left(first[i], 400);
+    cycles(60);
+    foreach (waiting[i])
+      if (waiting[i].status >= tog_tlp::LEAVING)
+        error($sformatf("port %0d: %s left ahead of writes %0d to %0d of its stream", p, waiting[i].describe(),
+                        posted[0].seq, posted[$].seq));
+    verdict_later(p, 1'b1, POSTED, sid, posted[$].engine_seq);
+    foreach (waiting[i])
+      wait_left(waiting[i], 400);
+  endtask
+
+  // Numbers well above 255 in every class, with held writes at posted marks that set bit 7 and
+  // then bit 8. The stream at entry e is bound in RUN.
+  task automatic numbers_case(int p, int e);
+    logic [7:0] sid;
+    sid = entry_sid(e);
+    numbers_flow(p, sid, 124);
+    numbers_hold(p, sid, 3, 8);
+    numbers_flow(p, sid, 128);
+    numbers_hold(p, sid, 3, 8);
+    numbers_flow(p, sid, 24);
+  endtask
+
+  // port 0: behind 29 untrusted TLPs, and a read behind an unverified write
+  task automatic order_behind(logic [7:0] sid);
     tog_tlp untrusted;
     tog_tlp trusted;
     tog_tlp posted;
     tog_tlp request;
-    tog_tlp waiting;
     longint presented;
-    longint pops;
-    logic [7:0] sid;
-    int e;
-    watchdog = 60000;
-    e = entry_of(0, 1);
-
-    // port 0: behind 29 untrusted TLPs
-    sid = sid_of(0, 0);
-    bind_stream(0, e, sid, RUN);
     ready_percent[0] = 0;
     for (int k = 0; k < 29; k++)
       void'(send(0, (k % 3 == 0) ? tog_tlp::KIND_MRD : tog_tlp::KIND_MWR, 1 + k % 2, unbound_sid(0, k % 4),
@@ -1960,10 +2277,15 @@ module andover_tb;
       error("port 0: a trusted read left ahead of an older unverified write of its stream");
     verdict_now(0, 1'b1, POSTED, sid, posted.engine_seq, presented);
     wait_left(request, 500);
+    ready_percent[0] = 100;
+  endtask
 
-    // port 1: FIFO position wrap
-    sid = sid_of(1, 0);
-    bind_stream(1, e, sid, RUN);
+  // port 1: FIFO position wrap
+  task automatic order_wrap(logic [7:0] sid);
+    tog_tlp untrusted;
+    tog_tlp waiting;
+    longint presented;
+    longint pops;
     for (int j = 0; j < 4; j++)
       gen_unbound[1].push_back(unbound_sid(1, j));
     gen_mode[1] = GEN_ONEBEAT;
@@ -1995,12 +2317,126 @@ module andover_tb;
     wait_left(waiting, 60);
     if (waiting.out_cycle == 0 || waiting.out_cycle - presented > 40)
       error("port 1: the second A did not leave at once after untrusted traffic stopped");
+  endtask
+
+  // Ports 0 and 1 take the position cases, and the ports left free take high numbers.
+  task automatic test_order();
+    int e;
+    watchdog = 60000;
+    e = entry_of(0, 1);
+    bind_stream(0, e, sid_of(0, 0), RUN);
+    bind_stream(1, e, sid_of(1, 0), RUN);
+    for (int p = 0; p < 4; p++)
+      if (p != 1)
+        bind_stream(p, 2, entry_sid(2), RUN);
+    fork
+      begin
+        order_behind(sid_of(0, 0));
+        numbers_case(0, 2);
+      end
+      order_wrap(sid_of(1, 0));
+      numbers_case(2, 2);
+      numbers_case(3, 2);
+    join
     drain(3000);
     final_checks(1'b0);
   endtask
 
   // ------------------------------------------------------------------
   // errlog (DR-11)
+
+  // one double-bit error on each port of the mask, in an untrusted write of an unbound stream
+  task automatic ecc_round(logic [3:0] ports);
+    tog_tlp tlps [$];
+    inject(ports, 2, 0);
+    for (int p = 0; p < 4; p++)
+      if (ports[p])
+        tlps.push_back(send(p, tog_tlp::KIND_MWR, 2, unbound_sid(p, 3), 1'b0));
+    foreach (tlps[i])
+      wait_left(tlps[i], 300);
+    cycles(10);
+  endtask
+
+  // a rebind of port 3's entry e, refused because its stream holds TLPs
+  task automatic refuse_write(int e, int k);
+    logic [10:0] value;
+    value = {RUN, 1'b1, 8'(sid_of(3, 2) + k % 3)};
+    model[3].hold_begin(e, value);
+    model[3].cfg_start(e);
+    reg_write(stream_addr(3, e), {21'd0, value});
+    if (model[3].cfg_decide(e) != 1)
+      error("bench: the refused writes need a held stream");
+    model[3].cfg_apply(e, 1'b0);
+  endtask
+
+  task automatic log_status_expect(int entries, string what);
+    logic [31:0] value;
+    reg_read(ADDR_LOG_STATUS, value);
+    if (int'(value[6:0]) != entries || int'(value[31:16]) != ((log_lost > 65535) ? 65535 : log_lost))
+      error($sformatf("LOG_STATUS 0x%08h %s, expected %0d entries and %0d lost", value, what, entries, log_lost));
+  endtask
+
+  // Fill the log and read back every entry. The fails of five streams on every port come in one
+  // burst, which back-pressures the log's input from all four ports at once.
+  task automatic log_full(int e_run);
+    logic [31:0] entry;
+    int held_log;
+    int n;
+    int port;
+    int expected;
+
+    held_log = 0;
+    for (int p = 0; p < 4; p++)
+      held_log += model[p].log_required();
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 5; j++)
+        verdict_later(p, 1'b0, 2'(j % 3), entry_sid(burst_entry[j]), 16'(100 + 10 * p + j));
+    cycles(40);
+    held_log += 20;
+    while (held_log < 64) begin
+      n = (64 - held_log > 4) ? 4 : 64 - held_log;
+      ecc_round(4'((1 << n) - 1));
+      held_log += n;
+    end
+    log_status_expect(64, "with the log just full");
+
+    // lost while full
+    ecc_round(4'hF);
+    refuse_write(e_run, 0);
+    cycles(20);
+    for (int p = 0; p < 4; p++)
+      log_lost += model[p].log_drop_newest((p == 3) ? 2 : 1);
+    irq_status[4] = 1'b1;
+    log_status_expect(64, "after five events found the log full");
+    irq_check();
+
+    // every entry, with more events as it drains
+    n = 0;
+    expected = held_log;
+    while (expected > 0 && n < 80) begin
+      reg_read(ADDR_LOG_HEAD, entry);
+      reg_write(ADDR_LOG_POP, rnd.next());
+      n++;
+      if (entry == 32'd0) begin
+        error($sformatf("log empty after %0d entries read, %0d events still expected", n - 1, expected));
+        break;
+      end
+      port = int'(entry[28:27]);
+      if (!model[port].log_match(entry))
+        error($sformatf("log entry %0d, 0x%08h, is not an event of port %0d (next expected %s)", n, entry, port,
+                        model[port].log_describe()));
+      if (n == 8)
+        ecc_round(4'hF);
+      if (n == 24)
+        refuse_write(e_run, 1);
+      expected = 0;
+      for (int p = 0; p < 4; p++)
+        expected += model[p].log_required();
+    end
+    $display("%0d log entries read back", n);
+    log_status_expect(0, "after the log was read back");
+    reg_expect(ADDR_LOG_HEAD, 32'd0, "LOG_HEAD of an empty log");
+  endtask
 
   task automatic test_errlog();
     tog_tlp held [$];
@@ -2009,14 +2445,11 @@ module andover_tb;
     int e_run;
     bit accepted;
     longint presented;
-    int rounds;
     int queued;
     logic [31:0] value;
     watchdog = 80000;
     e_quiet = entry_of(0, 2);
     e_run = entry_of(1, 2);
-    if (!$value$plusargs("log_rounds=%d", rounds))
-      rounds = 64;
     irq_set_enable(5'h1F);
     irq_check();
 
@@ -2082,33 +2515,29 @@ module andover_tb;
     cycles(50);
     irq_check();
 
-    // Overflow the log with refusals. A core reset then empties it, which is cheaper than
-    // popping 64 entries.
-    for (int k = 0; k < rounds; k++) begin
-      model[3].hold_begin(e_run, {RUN, 1'b1, 8'(sid_of(3, 2) + k % 3)});
-      model[3].cfg_start(e_run);
-      reg_write(stream_addr(3, e_run), {21'd0, RUN, 1'b1, 8'(sid_of(3, 2) + k % 3)});
-      if (model[3].cfg_decide(e_run) != 1)
-        error("bench: the log overflow writes need a held stream");
-      model[3].cfg_apply(e_run, 1'b0);
-    end
     ready_percent[3] = 100;
+
+    // Port 3 keeps 20 writes without a pass, so that rebinding e_run is refused.
+    held.delete();
+    for (int k = 0; k < 20; k++)
+      held.push_back(send(3, tog_tlp::KIND_MWR, 1, sid, 1'b1));
+    wait_stored(held[19]);
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 5; j++)
+        bind_stream(p, burst_entry[j], entry_sid(burst_entry[j]), RUN);
+    log_full(e_run);
+
+    verdict_now(3, 1'b1, POSTED, sid, held[19].engine_seq, presented);
     drain(3000);
     for (int p = 0; p < 4; p++)
       counters_check(p);
+
+    // a few entries for the core reset to clear
+    ecc_round(4'hF);
     queued = 0;
     for (int p = 0; p < 4; p++)
       queued += model[p].log_required();
-    reg_read(ADDR_LOG_STATUS, value);
-    if (queued > 64) begin
-      if (value[6:0] != 7'd64 || int'(value[31:16]) != queued - 64)
-        error($sformatf("LOG_STATUS 0x%08h after %0d events, expected 64 held and %0d lost", value, queued,
-                        queued - 64));
-      irq_status[4] = 1'b1;
-    end
-    else if (int'(value[6:0]) != queued) begin
-      error($sformatf("LOG_STATUS 0x%08h after %0d events", value, queued));
-    end
+    log_status_expect(queued, "before the core reset");
     irq_check();
     reg_read(ADDR_LOG_HEAD, value);
     if (!model[int'(value[28:27])].log_match(value))
@@ -2356,6 +2785,7 @@ module andover_tb;
     last_raise_cycle = 0;
     last_ack_cycle = 0;
     last_ack_edges = 0;
+    reg_idle_time = -1.0;
 
     rst_n = 1'b0;
     reg_rst_n = 1'b0;

@@ -354,6 +354,20 @@ class tog_port_model;
     return 1'b0;
   endfunction
 
+  // newest events, lost because the log was full when they came
+  function int log_drop_newest(int n);
+    int dropped;
+    dropped = 0;
+    while (dropped < n && log_code.size() > 0) begin
+      void'(log_code.pop_back());
+      void'(log_entry.pop_back());
+      void'(log_info.pop_back());
+      void'(log_mask.pop_back());
+      dropped++;
+    end
+    return dropped;
+  endfunction
+
   function void log_clear();
     log_code.delete();
     log_entry.delete();
@@ -912,6 +926,15 @@ class tog_port_model;
     if (value[3] < discards_in || value[5] < discards_purge || value[3] + value[5] != either)
       fail($sformatf("COUNT[3] %0d and COUNT[5] %0d, expected %0d at ingress, %0d by purge and %0d in either",
                      value[3], value[5], discards_in, discards_purge, discards_either));
+  endfunction
+
+  // COUNT[5] once every purge so far has ended
+  function bit purges_counted(int unsigned value);
+    return value >= discards_purge && value <= discards_purge + discards_either;
+  endfunction
+
+  function string purges_describe();
+    return $sformatf("%0d purged, %0d more at ingress or by purge", discards_purge, discards_either);
   endfunction
 
   function void clear_counters();

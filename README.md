@@ -29,7 +29,7 @@ Figures name the run that gave them (records in `runs/`).
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
 | SLVT share of cells | at most 25% | 4.3% (partition) | partition placement check |
 | static IR drop | 3% in all (2% top, 1% partition) | not measured | |
-| testbench mutants | 85% of 30, 70% of 20 in control | 70% and 65% | sign-off mutant check (open) |
+| testbench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 95% (19 of 20) | sign-off mutant check |
 
 ## Documents
 
