@@ -26,7 +26,8 @@ stage-andover_tog:
 	$(andover_tog_FLOW) $(addprefix do-,$(STAGE))
 
 # static drop on both supplies of the top's grid, from DEF (the placed layout
-# unless given), with each partition drawing its own run's power
+# unless given), with each partition drawing the power that the layout settings
+# give it
 IR_DEF ?= $(andover_tog_WORK)/andover_tog_placed.def
 ir-andover_tog:
 	$(andover_tog_FLOW) run RUN_SCRIPT=$(abspath flow/andover_tog/ir.tcl) RUN_LOG_NAME_STEM=ir \
