@@ -85,9 +85,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repairs before routing keep 20 ps of setup in hand, which the northern hops
 # lost to the global routes' detours and to the stations' clock coming later
-# on routed clock nets. Hold keeps 5 ps.
+# on routed clock nets. Hold keeps 10 ps, because detailed routing took up to
+# 9 ps of hold from the partitions' output paths at the fast corner.
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 # Signals route on M2 to M7, and M1 keeps to the cells' pins and rails. M8 and M9
@@ -102,10 +103,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 
 # final
 # The partition's GDS is merged once its routed layout exists. Until then its
-# cell stays empty in the top's GDS.
+# cell stays empty in the top's GDS. The SRAMs have no layout of their own at
+# either level.
 TOG_PORT_GDS = $(wildcard $(PROJECT_DIR)/build/tog_port/final/tog_port.gds)
 export ADDITIONAL_GDS = $(TOG_PORT_GDS)
-export GDS_ALLOW_EMPTY = $(if $(TOG_PORT_GDS),,tog_port)
+export GDS_ALLOW_EMPTY = fakeram_.*$(if $(TOG_PORT_GDS),,|tog_port)
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_post.tcl
 
 # drop analysis

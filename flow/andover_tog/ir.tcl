@@ -1,6 +1,9 @@
 # Static drop on VDD and VSS of the top's grid, fed over its M9 straps
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+define_corners slow
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -11,8 +14,8 @@ source $::env(LAYER_PARASITICS_FILE)
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
-# A partition's timing view carries no power, so each is given the power of
-# its own run, in milliwatts.
+# A partition's timing view carries no power, so each copy draws the power
+# that the layout settings give it, in milliwatts.
 set partition_mw $::env(TOG_PORT_POWER_MW)
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "tog_port"} {

@@ -10,13 +10,19 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# The spine's M5 tracks carry the link buses north, so the M5 straps that lift
-# the rails to M8 are kept narrow and sparse, taking about 4% of the tracks.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
+# The M5 straps lift the rails to M8. They stand every 5.4 um, taking about 7%
+# of the M5 tracks that carry the link buses north: at 10.8 um the rails
+# between them dropped 14 mV (2.2%) under the edge stations' clock leaves. The
+# offset puts the spine's outer straps 3 um inside its edges, clear of the
+# partitions' halo, where the M8 rows stop.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 
 # mesh
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+# M8 and M9 carry no signal, so the mesh is dense: at a pitch of 21.6 um the
+# M5 straps between M8 rows dropped 22 mV (3.6%) under the mid-spine stations,
+# against the top's 2% share of the rail.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 
 # Vias above M5 get a cut pitch of 0.114 um, because pdngen's default arrays
 # break the V6 spacing rule and its M8 to M9 cuts fail the layout check.
@@ -32,7 +38,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # 66 nm breaks the V6 spacing rule.
 define_pdn_grid -name partitions -macro -cells tog_port -voltage_domains CORE
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
