@@ -71,3 +71,12 @@ corners. Area is the level's outline.
      - not judged
      - not routed
      - 520.4 x 612.4
+   * - ``top_routed``
+     - ``andover_tog``
+     - detailed route, GDS
+     - -70.8
+     - -0.135
+     - +9.3
+     - 38 over the reserve
+     - 0
+     - 520.4 x 612.4

@@ -21,14 +21,14 @@ Figures name the run that gave them (records in `runs/`).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 740.7 ps | setup +2.8 ps, hold +3.6 ps, both modes, all corners | sign-off slack check on the second routed partition (`runs/partition_routed.rst`) |
-| core clock, top | 740.7 ps | not yet routed; see `runs/table.rst` | top placement |
+| core clock, top | 740.7 ps | -70.8 ps on two unbuffered scan outputs, next worst +15.5 ps (flow's own, routed) | `runs/top_routed.rst` |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
 | partition utilization | 63% | 63.3% | partition placement check |
 | channels between partitions | at most 12 um | 11.84 um | top placement check |
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
 | SLVT share of cells | at most 25% | 4.3% (partition) | partition placement check |
-| static IR drop | 3% in all (2% top, 1% partition) | not measured | |
+| static IR drop | 3% in all (2% top, 1% partition) | top 0.78% VDD, 0.79% VSS; partition not measured | `runs/top_routed.rst` |
 | testbench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 95% (19 of 20) | sign-off mutant check |
 
 ## Documents
