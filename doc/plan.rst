@@ -444,13 +444,31 @@ Verification
 
 The release and purge protocol is model-checked in Murphi: one model of the
 messages and one of the scheduler's pipeline with its tables, both at the
-smallest size at which requests collide. As the specification stands, the
-message model fails. A fail that arrives for a bound stream outside RUN, ahead of
-the TLP that it speaks for, is only counted, so once the stream enters RUN that
-TLP arrives trusted and leaves on a later pass for the same number, although the
-engine has failed it. The model's switches carry the proposed changes (keeping
-an early fail, and others), and this rule is open in the specification until the
-variant with the change is checked and the tests follow. The self-checking testbench is written
+smallest size at which requests collide. ``make model`` runs them as the
+specification stands, and ``make model-changed`` with the proposed changes
+switched on. As it stands three of the five runs fail, and all five pass with
+the changes:
+
+* An early fail outside RUN is lost. A fail for a bound stream outside RUN,
+  ahead of the TLP that it speaks for, is only counted, so once the stream enters
+  RUN that TLP arrives trusted and leaves on a later pass. Proposed: keep such a
+  fail as pending, and fail the stream at once when it enters RUN.
+* Binding does not end a freeze. A stream failed, unbound and bound again stays
+  frozen, and its trusted TLPs are discarded with no cause, or, half the range of
+  numbers later, released with no pass. Proposed: a binding also clears the
+  freeze.
+* The mark can fall half the range behind the numbers while the stream is failed
+  or outside RUN, and then looks ahead of them. Proposed: outside RUN, or while
+  failed, each numbered TLP moves its class's mark up to its number.
+* Egress back-pressure can hold up a purge in the pipeline, because a queue whose
+  head is a verified TLP waiting for room cannot pop the discard behind it.
+  Proposed: a queue may request a discard for its next descriptor while its head
+  waits.
+
+The pipeline model also settles one reading of this plan: the grant queues'
+room counts every pick and grant in flight of either kind, since a grant pops
+the head by the head's own kind. These rules are open in the specification, the
+RTL and the bench until the changes are made there. The self-checking testbench is written
 from the interface document against a reference model. Its runs are listed in
 the testbench's own file, and the review table says which run covers each
 finding.

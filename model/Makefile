@@ -7,7 +7,11 @@ MODEL_CC ?= cc
 MODEL_THREADS ?= 4
 MODEL_SETTINGS ?=
 
-# runs of each model, with the constants they change
+# Runs of each model, with the constants they change. The streams runs have
+# two streams of one class, the classes runs posted and non-posted TLPs of
+# one stream (the pipeline without untrusted traffic, which its streams run
+# covers), and the purge run four descriptors at the full latencies, the
+# smallest pipeline in which egress back-pressure can hold up a purge.
 MODEL_RUNS := messages_streams messages_classes pipeline_streams pipeline_classes pipeline_purge
 
 messages_streams_SETTINGS :=
@@ -21,9 +25,8 @@ pipeline_purge_SETTINGS := NUM_STREAMS=1 NUM_DESCS=4 NUM_ENTRIES=4 MAX_BEATS=1 \
 MODEL_CHANGES := KEEP_EARLY_FAIL=true BIND_ENDS_FREEZE=true MARK_FOLLOWS_NUMBERS=true \
   DISCARD_AHEAD=true
 
-# A message the model does not expect ends the run, so the messages model
-# reports only states with no move at all, and the pipeline model, whose
-# clock always moves, reports states that no cycle changes.
+# The messages model reports a state in which nothing can fire, and the
+# pipeline model, whose clock can always fire, a state that no cycle changes.
 messages_DEADLOCK := stuck
 pipeline_DEADLOCK := stuttering
 

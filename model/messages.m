@@ -18,7 +18,7 @@ const
   HOLD_SPAN : 3;
   POSTED : 0;
 
-  -- changes to the specification, off as it stands
+  -- proposed protocol changes, off by default
   KEEP_EARLY_FAIL : false;
   BIND_ENDS_FREEZE : false;
   MARK_FOLLOWS_NUMBERS : false;
@@ -143,7 +143,7 @@ begin
   return exists i : slot_t do slots[i].state = ARRIVING end;
 end;
 
--- release rule of the specification
+-- release rule
 function may_leave(i : slot_t) : boolean;
 var e : stream_t;
 var c : class_t;
@@ -322,6 +322,8 @@ begin
   end;
 end;
 
+-- Software binds only while the stream's verdicts have drained, and a
+-- refused write leaves the state as it was.
 ruleset e : stream_t do
 
   rule "bind"

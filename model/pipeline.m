@@ -1,17 +1,19 @@
 -- Release scheduler of one port, cycle by cycle
 --
--- Cut down from the plan so that each run takes a minute or two. Left out:
--- the link store write buffer and its back-pressure on ingress (writes are
--- taken at once), TLPs without data, untrusted TLPs of no bound stream, the
--- sequence numbers of untrusted TLPs (they take part in no comparison here),
--- SRAM timing (a header or payload read returns the data as it stood at the
+-- Cut down so that each run takes a minute or two. Left out: the link
+-- store write buffer and its back-pressure on ingress (writes are taken at
+-- once), TLPs without data, untrusted TLPs of no bound stream, the sequence
+-- numbers of untrusted TLPs (they take part in no comparison here), SRAM
+-- timing (a header or payload read returns the data as it stood at the
 -- request), and passes ahead of the numbers (a pass in the cycle of the
 -- enqueue gives the same timing). As set here there are three descriptors
 -- and payload entries, link store and payload reads of two cycles, an egress
 -- buffer of four beats, and only the first stream fails. The read engine
 -- yields to the discard engine after two cycles, not four, because so few
 -- descriptors never keep it busy for four. The purge run of the Makefile has
--- four descriptors, one-beat TLPs and the planned latencies.
+-- one stream, four descriptors, one-beat TLPs, a release grant FIFO of one
+-- entry and the full latencies (link store reads of three cycles, payload
+-- reads of four, an egress buffer of six beats).
 
 const
   NUM_STREAMS : 2;
@@ -38,7 +40,7 @@ const
   -- room in a grant FIFO counted only over picks of its own kind
   ROOM_BY_KIND : false;
 
-  -- change to the plan, off as it stands
+  -- proposed pipeline change, off by default
   DISCARD_AHEAD : false;
 
   FIFO : NUM_STREAMS * NUM_CLASSES;
@@ -277,7 +279,7 @@ begin
        & (w.drop | (frozen[w.stream] & !at_or_below(w.seq, mark[w.stream][w.cls])));
 end;
 
--- TLPs past their header read no longer depend on the marks
+-- TLPs past their grant no longer depend on the marks
 function trusted_held(s : stream_t) : boolean;
 begin
   return exists d : desc_t do
@@ -762,6 +764,7 @@ begin
       if queues[granted_queue].store_count > 1 then
         queues[granted_queue].store_head := order[queues[granted_queue].store_head];
       end;
+      undefine order[refill.desc];
       queues[granted_queue].store_count := queues[granted_queue].store_count - 1;
       if queues[granted_queue].store_count = 0 then
         undefine queues[granted_queue].store_head;
@@ -1155,6 +1158,13 @@ invariant "every queued descriptor waits in the queue of its stream and class"
   forall q : queue_t do
     (queues[q].head.state = VALID -> queue_of(stored[queues[q].head.desc]) = q)
     & (queues[q].next.state = VALID -> queue_of(stored[queues[q].next.desc]) = q)
+  end;
+
+invariant "a queue fills H first and its link store part last"
+  forall q : queue_t do
+    (queues[q].head.state = EMPTY -> queues[q].next.state = EMPTY)
+    & ((queues[q].head.state = EMPTY | queues[q].next.state = EMPTY)
+       -> queues[q].store_count = 0)
   end;
 
 invariant "pick counts match the picks and grant in flight"
