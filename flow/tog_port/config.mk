@@ -70,9 +70,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/tog_port.shift.sdc
 
-# Every repair keeps 10 ps of hold in hand, for the top's flat timing, which reads
-# hold inside a block a few picoseconds worse than the block alone.
-export HOLD_SLACK_MARGIN = 10
+# Every repair keeps 15 ps of hold in hand. Flat timing at the top reads hold
+# inside a block a few picoseconds worse than the block alone, and detailed
+# routing took up to 10.3 ps from a path that global routing had left at 10 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -47,9 +47,49 @@ proc scan_in_net {block port_name} {
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-    set net [output_net $block [[lindex $loads 0] getInst]]
+    return [output_net $block [[lindex $loads 0] getInst]]
   }
-  return $net
+  return [buffer_port $block $port_name]
+}
+
+# A port that placement left unbuffered, because its net was tied or unread, gets
+# a buffer beside its pin, so that no chain's flop meets the wire outside. An
+# input's loads move behind the buffer, and its inner net is returned; an output's
+# buffer is driven from core_net.
+proc buffer_port {block port_name {core_net NULL}} {
+  set port [$block findBTerm $port_name]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "${port_name}_buffer"]
+  set outer [$port getNet]
+  if {$outer eq "NULL"} {
+    set outer [odb::dbNet_create $block $port_name]
+    $port connect $outer
+  }
+  if {[$port getIoType] eq "OUTPUT"} {
+    set inner $core_net
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+  } else {
+    set inner [odb::dbNet_create $block "${port_name}_core"]
+    foreach load [$outer getITerms] {
+      set pin [[$load getMTerm] getName]
+      set inst [$load getInst]
+      $load disconnect
+      [$inst findITerm $pin] connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [$pin_box xMin]
+  set pin_y [$pin_box yMin]
+  set box [$block getCoreArea]
+  set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+  set y [expr {min(max($pin_y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 # Joins the last flop to the port, through the port's buffer if it has one, and
@@ -71,9 +111,17 @@ proc join_scan_out {block port_name net} {
   }
   if {$pin_to_move eq $port} {
     $port disconnect
-  } else {
-    $pin_to_move disconnect
+    if {$old ne "NULL" && [llength [$old getITerms]] <= 1} {
+      set driver [$old getFirstOutput]
+      odb::dbNet_destroy $old
+      if {$driver ne "NULL"} {
+        odb::dbInst_destroy [$driver getInst]
+      }
+    }
+    buffer_port $block $port_name $net
+    return
   }
+  $pin_to_move disconnect
   $pin_to_move connect $net
   if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
     set driver [$old getFirstOutput]
@@ -117,3 +165,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   join_scan_out $block "scan_out\[$chain\]" $net
   puts "Scan chain $chain: [llength $ordered] flops"
 }
+
+# supplies of the port buffers
+global_connect
