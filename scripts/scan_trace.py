@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a flat gate-level netlist, from each scan output back to its scan input."""
+"""Trace the scan chains of a gate-level netlist, from each scan output back to its scan input.
+
+A level whose netlist instantiates hardened partitions is traced through them: each
+partition's own netlist is traced first, and a chain that meets a partition's scan
+output continues from the same chain's scan input on that instance."""
 
 import argparse
 import pathlib
@@ -10,9 +14,18 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "L", "H"}
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+PORT_CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|[^(){}]*?)\s*\)")
 
 
-def read_netlist(path, top):
+def expand(connection):
+    """Nets of a connection, most significant bit first."""
+    connection = connection.strip()
+    if connection.startswith("{") and connection.endswith("}"):
+        return [part.strip() for part in connection[1:-1].split(",")]
+    return [connection]
+
+
+def read_netlist(path, top, partitions=()):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
     body = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
     if not body:
@@ -30,6 +43,12 @@ def read_netlist(path, top):
         if not match or match.group(1) in ("input", "output", "wire", "module"):
             continue
         cell, name, connections = match.groups()
+        if cell in partitions:
+            pins = {pin: expand(nets) for pin, nets in PORT_CONNECTION.findall(connections)}
+            cells[name] = (cell, pins)
+            for index, net in enumerate(reversed(pins.get("scan_out", []))):
+                drivers[net] = ("partition", name, index)
+            continue
         pins = dict(CONNECTION.findall(connections))
         cells[name] = (cell, pins)
         for pin, net in pins.items():
@@ -50,13 +69,15 @@ def is_scan_flop(cell):
     return cell.startswith("SDFH")
 
 
-def trace_chain(chain, cells, drivers):
+def trace_chain(chain, cells, drivers, partitions=None):
     """Length, inversion and scan input of the chain that ends at scan_out[chain]."""
+    partitions = partitions or {}
     net = f"scan_out[{chain}]"
     length = 0
     inversions = 0
     flops = []
     seen = set()
+    seen_partitions = {}
     source = None
     problem = None
     while True:
@@ -70,6 +91,26 @@ def trace_chain(chain, cells, drivers):
             break
         if driver[0] == "assign":
             net = driver[1]
+            continue
+        if driver[0] == "partition":
+            name, index = driver[1], driver[2]
+            module, pins = cells[name]
+            inner = partitions[module][index]
+            if inner["problem"] or inner["source"] != index:
+                problem = f"{name} chain {index} is broken inside {module}"
+                break
+            if name in seen_partitions.get(index, set()):
+                problem = f"{name} chain {index} is met twice"
+                break
+            seen_partitions.setdefault(index, set()).add(name)
+            flops.extend(f"{name}/{flop}" for flop in inner["flops"])
+            length += inner["length"]
+            inversions += inner["inverts"]
+            scan_in = list(reversed(pins.get("scan_in", [])))
+            net = scan_in[index] if index < len(scan_in) else ""
+            if not net or re.fullmatch(r"\d+'b[01xz]", net):
+                problem = f"{name} has no scan_in[{index}]"
+                break
             continue
         name, pin = driver[1], driver[2]
         cell, pins = cells[name]
@@ -102,18 +143,35 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--partition", action="append", default=[], metavar="MODULE=NETLIST",
+                        help="a hardened partition's own netlist, traced first")
     parser.add_argument("--include", type=pathlib.Path, required=True,
                         help="chain table for the testbench")
     args = parser.parse_args()
 
-    cells, drivers = read_netlist(args.netlist, args.top)
+    problems = []
+    partitions = {}
+    partition_flops = {}
+    for entry in args.partition:
+        module, _, path = entry.partition("=")
+        path = pathlib.Path(path)
+        inner_cells, inner_drivers = read_netlist(path, module)
+        count = port_width(path, module, "scan_out")
+        partitions[module] = [trace_chain(chain, inner_cells, inner_drivers) for chain in range(count)]
+        partition_flops[module] = sum(1 for cell, _ in inner_cells.values() if is_scan_flop(cell))
+        for index, chain in enumerate(partitions[module]):
+            if chain["problem"]:
+                problems.append(f"{module} chain {index}: {chain['problem']}")
+
+    cells, drivers = read_netlist(args.netlist, args.top, partitions)
     chain_count = port_width(args.netlist, args.top, "scan_out")
-    chains = [trace_chain(chain, cells, drivers) for chain in range(chain_count)]
+    chains = [trace_chain(chain, cells, drivers, partitions) for chain in range(chain_count)]
 
     scan_flops = sum(1 for cell, _ in cells.values() if is_scan_flop(cell))
+    scan_flops += sum(partition_flops[cell] for cell, _ in cells.values() if cell in partitions)
     traced = [flop for chain in chains for flop in chain["flops"]]
     chained = len(set(traced))
-    problems = [f"chain {index}: {chain['problem']}" for index, chain in enumerate(chains) if chain["problem"]]
+    problems += [f"chain {index}: {chain['problem']}" for index, chain in enumerate(chains) if chain["problem"]]
     if len(traced) != chained:
         problems.append(f"{len(traced) - chained} scan flops are on two chains")
     if chained != scan_flops:

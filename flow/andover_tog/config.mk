@@ -13,7 +13,8 @@ export DESIGN_NICKNAME = andover_tog
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export TOG_PORT_VIEWS ?= $(PROJECT_DIR)/build/tog_port/views
+TOG_PORT_BUILD ?= $(PROJECT_DIR)/build/tog_port
+export TOG_PORT_VIEWS ?= $(TOG_PORT_BUILD)/views
 TOG_PORT_LEF = $(TOG_PORT_VIEWS)/tog_port.lef
 export ADDITIONAL_LEFS = $(TOG_PORT_LEF)
 export ADDITIONAL_LIBS = $(TOG_PORT_VIEWS)/tog_port_slow.lib
@@ -22,9 +23,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOG_PORT_VIEWS)/tog_port_fast.lib
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
 
 # Set with override, because the platform assigns the list after this file. The
-# bars are those of synthesis, and the clock gates are free so that the tree can
-# size them.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL*
+# bars are those of synthesis, but the scan twins and the clock gates are free,
+# so that repair and the tree can size them.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*
 
 # synthesis: the netlist comes from the team's own synthesis step
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
@@ -69,6 +70,7 @@ export REMOVE_ABC_BUFFERS = 1
 # placement
 # The spine and strip are mostly wiring, so the cells are spread thin.
 export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/test_nets.tcl
@@ -105,7 +107,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
 # The partition's GDS is merged once its routed layout exists. Until then its
 # cell stays empty in the top's GDS. The SRAMs have no layout of their own at
 # either level.
-TOG_PORT_GDS = $(wildcard $(PROJECT_DIR)/build/tog_port/final/tog_port.gds)
+TOG_PORT_GDS = $(wildcard $(TOG_PORT_BUILD)/final/tog_port.gds)
 export ADDITIONAL_GDS = $(TOG_PORT_GDS)
 export GDS_ALLOW_EMPTY = fakeram_.*$(if $(TOG_PORT_GDS),,|tog_port)
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_post.tcl

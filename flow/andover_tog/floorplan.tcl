@@ -77,6 +77,9 @@ foreach corner_x [list [$north_west xMax] [$north_east xMin]] {
     [expr {$corner_x + $corner_reach}] [expr {$corner_y + $corner_reach}]
 }
 
+# Scan flops go in first, so that the station regions are sized for them.
+source [file join $::env(TOP_FLOW_DIR) scan_swap.tcl]
+
 # pins, then the stations under them
 source [file join $::env(TOP_FLOW_DIR) pins.tcl]
 source [file join $::env(TOP_FLOW_DIR) stations.tcl]
