@@ -4,7 +4,8 @@
 # bounded, and the top's registers on port paths must stay within 30 ps of the
 # mean. The clock tree's arguments replace the flow's, so the buffer list is
 # passed on from the layout settings.
-andover_tog_LAYPNR_SETTINGS ?= CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew 30'
+andover_tog_LAYPNR_SETTINGS ?= CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew 30' \
+  TOG_PORT_BUILD=$(abspath $(BUILD))/tog_port
 
 # The partition's views set the top's outline, its pins and its timing, so the
 # netlist and the floorplan follow them.

@@ -19,9 +19,11 @@ $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR) $@
 
 # The netlist of a saved stage, $(1): level. The stage and the database can be
-# given, such as $(1)_SCAN_STAGE=6_final or a copy of the database elsewhere.
+# given, such as $(1)_SCAN_STAGE=3_place or a copy of the database elsewhere. A
+# level with partitions names their netlists as MODULE=NETLIST in
+# $(1)_SCAN_PARTITIONS; they are traced first and simulated with the level.
 define scan_sim_rules
-$(1)_SCAN_STAGE ?= 3_place
+$(1)_SCAN_STAGE ?= 6_final
 $(1)_SCAN_DB ?= $$($(1)_RESULTS)/$$($(1)_SCAN_STAGE).odb
 $(1)_SCAN_DIR = $(VERIFY)/$(1)/scan
 $(1)_SCAN_NETLIST ?= $$($(1)_SCAN_DIR)/$(1).v
@@ -35,20 +37,30 @@ $$($(1)_SCAN_DIR)/$(1).v: $$($(1)_SCAN_DB) scripts/write_netlist.tcl
 
 # The trace gives each chain's length and inversion, and the shift is judged
 # against it. A chain that the trace cannot follow fails both.
-scan-sim-$(1): $$($(1)_SCAN_NETLIST) $(CELL_MODELS) scripts/scan_trace.py tests/scan/scan_shift_tb.sv
+scan-sim-$(1): $$($(1)_SCAN_NETLIST) $$(foreach entry,$$($(1)_SCAN_PARTITIONS),$$(lastword $$(subst =, ,$$(entry)))) \
+  $(CELL_MODELS) scripts/scan_trace.py tests/scan/scan_shift_tb.sv
 	mkdir -p $$($(1)_SCAN_DIR)
 	status=0; \
 	python3 scripts/scan_trace.py $$($(1)_SCAN_NETLIST) --top $(1) \
+	  $$(foreach entry,$$($(1)_SCAN_PARTITIONS),--partition $$(entry)) \
 	  --include $$($(1)_SCAN_DIR)/scan_chains.svh > $$($(1)_SCAN_DIR)/trace.log 2>&1 || status=1; \
 	cat $$($(1)_SCAN_DIR)/trace.log; \
-	$(POPPY) sim --top scan_shift_tb --threads $(THREADS) -nospecify +define+SCAN_TOP=$(1) \
-	  -I $$($(1)_SCAN_DIR) tests/scan/scan_shift_tb.sv $$($(1)_SCAN_NETLIST) $(CELL_MODELS) $(FAKERAM_MODELS) \
+	$(POPPY) sim --top scan_shift_tb --threads $(THREADS) -nospecify +define+SCAN_TOP=$(1) $$($(1)_SCAN_DEFINES) \
+	  -I $$($(1)_SCAN_DIR) tests/scan/scan_shift_tb.sv $$($(1)_SCAN_NETLIST) \
+	  $$(foreach entry,$$($(1)_SCAN_PARTITIONS),$$(lastword $$(subst =, ,$$(entry)))) \
+	  $(CELL_MODELS) $(FAKERAM_MODELS) \
 	  > $$($(1)_SCAN_DIR)/shift.log 2>&1 || status=1; \
 	$$(call SIM_SUMMARY,$$($(1)_SCAN_DIR)/shift.log); \
 	exit $$$$status
 endef
 
 $(eval $(call scan_sim_rules,tog_port))
+
+# The top's chains run through the routed partition's netlist, and chain 35 is
+# clocked by reg_clk, which the shift drives from the same clock.
+andover_tog_SCAN_PARTITIONS = tog_port=$(tog_port_SCAN_NETLIST)
+andover_tog_SCAN_DEFINES = +define+SCAN_REG_CLOCK
+$(eval $(call scan_sim_rules,andover_tog))
 
 # RTL of both levels, which a copy elsewhere can replace (XCHECK_RTL=DIR)
 XCHECK_RTL ?= rtl
