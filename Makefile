@@ -11,7 +11,7 @@ include tools/verify.mk
 SIGNOFF ?= signoff
 LEVEL_CONFIGS = signoff/tog_port.toml signoff/andover_tog.toml
 
-.PHONY: all model bench mutants flow pictures-placed-andover_tog early checks verify ci clean
+.PHONY: all model bench mutants flow pictures-placed-andover_tog early checks verify gates ci clean
 
 all: flow
 
@@ -29,9 +29,9 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/andover_tog.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_andover_tog
 
-# the flow at full size: the partition to its routed views, the top to placement
+# the flow at full size: the partition to its routed views, then the top on them
 flow: final-tog_port abstract-tog_port pictures-tog_port
-	$(MAKE) place-andover_tog pictures-placed-andover_tog
+	$(MAKE) final-andover_tog pictures-andover_tog
 
 pictures-placed-andover_tog: $(andover_tog_WORK)/pictures/andover_tog_placed.png
 
@@ -44,9 +44,18 @@ early: place-tog_port place-andover_tog
 checks: check-tog_port check-andover_tog
 
 # scan shift through every chain, unknown outputs after reset, netlist against RTL
-verify: scan-sim-tog_port xcheck eqcheck-tog_port
+verify: scan-sim-tog_port scan-sim-andover_tog xcheck eqcheck-tog_port eqcheck-scan-tog_port
 
-ci: bench mutants flow checks early verify
+# Sign-off's layout and timing checks on each routed level. A miss that
+# signoff/pending lists leaves the verdict open, and any other fails the run.
+GATE_CHECKS = placement,macros,grid,routing,slack,sdc,constrained
+gates: flow
+	for config in $(LEVEL_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  $(SIGNOFF) run $$config --only $(GATE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/gates_$$name || exit 1; \
+	done
+
+ci: bench mutants flow checks early verify gates
 
 clean:
 	rm -rf $(BUILD)/*
