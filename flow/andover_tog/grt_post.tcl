@@ -9,8 +9,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 report_modes "global route, before repair"
 
+# Hold is repaired once, after the tree. On global routes the fast corner read
+# hold on the north-edge inputs 60 ps worse than after the tree, and the repair
+# of it left 75 ps more than the extracted routes needed, which cost those paths
+# their setup at the slow corner.
 global_route -start_incremental
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 write_guides $::env(RESULTS_DIR)/route.guide
