@@ -102,6 +102,7 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
 
 # final
 # The partition's GDS is merged once its routed layout exists. Until then its

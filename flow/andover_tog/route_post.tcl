@@ -1,0 +1,77 @@
+# Hold ECO on the routed top, with its wires extracted
+
+# Detailed routing took up to 21 ps of hold from north-edge inputs that the
+# tree's repair had left 10 ps over. Those ends get hold cells here. Only the
+# new cells may move, and only the nets that they touch are routed again.
+source [file join $::env(TOP_FLOW_DIR) modes.tcl]
+source [file join $::env(TOP_FLOW_DIR) reports.tcl]
+
+# The timer and the repair use the extracted wires only once they are read
+# back, in every scene.
+proc extract_and_read {} {
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    read_spef -corner $scene $spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+extract_and_read
+report_modes "detailed route, extracted, before the hold ECO"
+
+set misses [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene slow])}]
+if {$misses >= 0} {
+  puts "Hold ECO: no end misses hold"
+  return
+}
+
+set block [ord::get_db_block]
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 2 -match_cell_footprint -skip_cell_moves -verbose
+set_dont_use $hold_cells
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net that a new, moved or resized cell touches
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Hold ECO: [dict size $changed] nets routed again"
+global_route -end_incremental
+if {[dict size $changed] > 0} {
+  detailed_route {*}$::all_args
+}
+
+extract_and_read
+report_modes "detailed route, extracted, after the hold ECO"
