@@ -33,3 +33,18 @@ IR_DEF ?= $(andover_tog_WORK)/andover_tog_placed.def
 ir-andover_tog:
 	$(andover_tog_FLOW) run RUN_SCRIPT=$(abspath flow/andover_tog/ir.tcl) RUN_LOG_NAME_STEM=ir \
 	  IR_DEF=$(abspath $(IR_DEF))
+
+# Flat timing of both routed levels, with each partition's netlist and extracted
+# wires at its instance, and the partition's port budgets against every context
+.PHONY: flat-timing
+FLAT = $(abspath $(BUILD))/flat
+flat-timing: $(andover_tog_RESULTS)/6_final.odb $(tog_port_RESULTS)/6_final.odb scripts/flat_timing.tcl \
+  scripts/port_budgets.py
+	mkdir -p $(FLAT)
+	$(andover_tog_FLOW) run RUN_SCRIPT=$(abspath scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=flat_timing \
+	  FLAT_PARTITIONS="u_port0 u_port1 u_port2 u_port3" FLAT_REPORT=$(FLAT)/flat_timing.rpt \
+	  FLAT_PORTS=$(FLAT)/ports.csv FLAT_MACRO_LIBS="$(tog_port_MACRO_LIBS)" \
+	  FLAT_PARTITION_NETLIST=$(tog_port_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(tog_port_RESULTS)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(andover_tog_RESULTS)/6_final.v FLAT_TOP_SPEF=$(andover_tog_RESULTS)/6_final.spef \
+	  FLAT_FUNC_SDC=$(abspath constraints/andover_tog.func.sdc) FLAT_SHIFT_SDC=$(abspath constraints/andover_tog.shift.sdc)
+	python3 scripts/port_budgets.py $(FLAT)/ports.csv --config signoff/tog_port.toml --report $(FLAT)/port_budgets.rpt

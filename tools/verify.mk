@@ -114,7 +114,8 @@ liberty_files: $(call quoted_list,$(abspath $(SLOW_LIBS) $($(1)_MACRO_LIBS)))
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: $(call quoted_list,$(or $($(1)_CLOCKS),clk))
+$(if $(word 2,$($(1)_CLOCKS)),control_rule: off)
 $(if $(2),constants: {$(2)})
 hints: ['in/stages']
 budget_wall_s: $(EQCHECK_BUDGET_S)
@@ -132,6 +133,7 @@ $$($(1)_$(2)_DIR)/in/ref.v: $$($(1)_SOURCES)
 	mkdir -p $$(@D)
 	$(GATESYN) ref --top $(1) --threads $(THREADS) --ignore-assertions \
 	  $$(foreach lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $$($(1)_MACRO_LIBS),--lib $$(lib)) \
+	  $$(foreach box,$$($(1)_BLACKBOXES),--blackbox $$(box)) \
 	  $$(foreach port,$(4),--remove-port $$(port)) --findings $$@.findings -o $$@ $$($(1)_SOURCES) \
 	  > $$(@D)/ref.log 2>&1
 
@@ -148,3 +150,10 @@ endef
 
 $(eval $(call eqcheck_rules,tog_port,eqcheck,$(tog_port_NETLIST)))
 $(eval $(call eqcheck_rules,tog_port,eqcheck-scan,$(tog_port_SCAN_NETLIST),scan_out,scan_en: 0))
+
+# The top's routed netlist, the last of the flow, with the partitions as boxes at
+# their pins. Its two clocks are asynchronous, so the crossings' control rule is
+# off and glitches on them are not judged here.
+andover_tog_CLOCKS = clk reg_clk
+$(eval $(call stages_rules,andover_tog))
+$(eval $(call eqcheck_rules,andover_tog,eqcheck-scan,$(andover_tog_SCAN_NETLIST),scan_out,scan_en: 0))
