@@ -20,13 +20,30 @@ sdc = ["constraints/tog_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/tog_port.shift.sdc"]
 
-# Partition budgets: the top's stations get the rest of the period for the wire
-# to the partition's pins. The top retimes the reset beside its pin, and the scan
-# ports cross the die to the south edge with no station.
+# Partition budgets, from the worst of the four placed contexts in the top's flat
+# timing, rounded up to 10 ps. Each counts from the mean clock arrival at that
+# partition's own registers, so the clock's arrival in each context is part of it.
+# The ingress data, egress data and headers and the reset keep the budgets that the
+# partition meets, since no single budget fits all four contexts there.
 [[timing.port]]
-name = ["eg_valid", "eg_sop", "eg_eop", "eg_t", "eg_sid*", "eg_hdr*", "eg_data*"]
+name = ["eg_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = ["eg_sid*"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["eg_sop", "eg_eop", "eg_t", "eg_hdr*", "eg_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["ig_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.460]
 
 [[timing.port]]
 name = ["ig_*", "eg_*", "vd_*", "cfg_*", "st_*", "err_*", "cnt_*"]
@@ -40,10 +57,14 @@ modes = ["func"]
 input_ns = [0.0, 0.150]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.310]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.370]
 
 # In scan shift every port is timed against the tester's 10 ns clock.
 [[timing.port]]
