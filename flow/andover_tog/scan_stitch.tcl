@@ -68,13 +68,14 @@ proc buffer_port {block port_name {core_net NULL}} {
   }
   set outer [odb::dbNet_create $block $port_name]
   $port connect $outer
-  set buffer [odb::dbInst_create $block $master "${port_name}_buffer"]
+  set base [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block $master "${base}_buffer"]
   if {[$port getIoType] eq "OUTPUT"} {
     set inner $core_net
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $outer
   } else {
-    set inner [odb::dbNet_create $block "${port_name}_core"]
+    set inner [odb::dbNet_create $block "${base}_core"]
     [$buffer findITerm A] connect $outer
     [$buffer findITerm Y] connect $inner
   }

@@ -55,11 +55,13 @@ proc scan_in_net {block port_name} {
 # A port that placement left unbuffered, because its net was tied or unread, gets
 # a buffer beside its pin, so that no chain's flop meets the wire outside. An
 # input's loads move behind the buffer, and its inner net is returned; an output's
-# buffer is driven from core_net.
+# buffer is driven from core_net. The new names carry no brackets, which DEF
+# readers take for bus bits.
 proc buffer_port {block port_name {core_net NULL}} {
   set port [$block findBTerm $port_name]
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
-  set buffer [odb::dbInst_create $block $master "${port_name}_buffer"]
+  set base [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block $master "${base}_buffer"]
   set outer [$port getNet]
   if {$outer eq "NULL"} {
     set outer [odb::dbNet_create $block $port_name]
@@ -70,7 +72,7 @@ proc buffer_port {block port_name {core_net NULL}} {
     [$buffer findITerm A] connect $inner
     [$buffer findITerm Y] connect $outer
   } else {
-    set inner [odb::dbNet_create $block "${port_name}_core"]
+    set inner [odb::dbNet_create $block "${base}_core"]
     foreach load [$outer getITerms] {
       set pin [[$load getMTerm] getName]
       set inst [$load getInst]
