@@ -11,7 +11,7 @@ include tools/verify.mk
 SIGNOFF ?= signoff
 LEVEL_CONFIGS = signoff/tog_port.toml signoff/andover_tog.toml
 
-.PHONY: all model bench mutants flow pictures-placed-andover_tog early checks verify gates ci clean
+.PHONY: all model bench coverage mutants flow pictures-placed-andover_tog early checks verify gates ci clean
 
 all: flow
 
@@ -25,6 +25,10 @@ bench:
 	  name=$$(basename $$config .toml); \
 	  $(SIGNOFF) run $$config --only lock,design,bench --out $(BUILD)/signoff/bench_$$name || exit 1; \
 	done
+
+# line and branch coverage of the RTL by the testbench, from the RTL freeze on
+coverage:
+	$(SIGNOFF) run signoff/andover_tog.toml --only coverage -j $(THREADS) --out $(BUILD)/signoff/coverage_andover_tog
 
 mutants:
 	$(SIGNOFF) run signoff/andover_tog.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/mutants_andover_tog
@@ -55,7 +59,7 @@ gates: flow
 	  $(SIGNOFF) run $$config --only $(GATE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/gates_$$name || exit 1; \
 	done
 
-ci: bench mutants flow checks early verify gates
+ci: bench coverage mutants flow checks early verify gates flat-timing
 
 clean:
 	rm -rf $(BUILD)/*

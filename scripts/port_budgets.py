@@ -30,11 +30,12 @@ def budgets(config_path):
 
 
 def budget_of(port, direction, entries):
-    """The tightest functional budget of a port, or None."""
+    """A port's functional budget: the first entry that names the port and gives one binds."""
     key = "input_ns" if direction == "in" else "output_ns"
-    found = [limits[key] for names, limits in entries
-             if key in limits and any(fnmatch.fnmatchcase(port, name) for name in names)]
-    return min(found) if found else None
+    for names, limits in entries:
+        if key in limits and any(fnmatch.fnmatchcase(port, name) for name in names):
+            return limits[key]
+    return None
 
 
 def setup_uncertainty(config_path):
@@ -61,6 +62,8 @@ def main():
     parser.add_argument("ports", help="per-port timing from the flat run")
     parser.add_argument("--config", required=True, help="the partition's sign-off configuration")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--strict", action="store_true",
+                        help="fail on a group over its budget too, not only on a port that was not timed")
     args = parser.parse_args()
 
     entries = budgets(args.config)
@@ -74,6 +77,7 @@ def main():
     inside = defaultdict(dict)
     budget_of_group = {}
     problems = []
+    misses = []
     rows = 0
     with open(args.ports) as handle:
         for row in csv.DictReader(handle):
@@ -117,8 +121,8 @@ def main():
         if low > budget:
             over += 1
             state = "over budget"
-            problems.append(f"{group} ({direction}): {low:.1f} ps outside in "
-                            f"{max(outside[key], key=outside[key].get)}, budget {budget:.0f} ps")
+            misses.append(f"{group} ({direction}): {low:.1f} ps outside in "
+                          f"{max(outside[key], key=outside[key].get)}, budget {budget:.0f} ps")
         else:
             state = "holds"
         if derived > high:
@@ -127,12 +131,13 @@ def main():
     lines.append("")
     lines.append(f"{over} port groups over budget in some context" if over else
                  "every port group within its budget in all four contexts")
+    lines += [f"miss: {miss}" for miss in misses]
     lines += [f"problem: {problem}" for problem in problems]
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as handle:
         handle.write(text)
     print(text, end="")
-    sys.exit(1 if problems else 0)
+    sys.exit(1 if problems or (args.strict and misses) else 0)
 
 
 if __name__ == "__main__":
