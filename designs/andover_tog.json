@@ -6,6 +6,7 @@
     "rtl/common/tog_clock_gate.sv",
     "rtl/common/tog_reset_sync.sv",
     "rtl/common/tog_sync.sv",
+    "rtl/common/tog_test_mux.sv",
     "rtl/port/tog_allocator.sv",
     "rtl/port/tog_ecc_decode.sv",
     "rtl/port/tog_ecc_encode.sv",

@@ -185,7 +185,14 @@ module andover_tog
     port_rst_q <= {4{rst_core_n}};
   end
 
-  assign port_rst_n = test_mode ? {4{rst_n}} : port_rst_q;
+  for (genvar p = 0; p < 4; p++) begin : g_port_reset
+    tog_test_mux u_bypass (
+      .test_mode(test_mode),
+      .functional(port_rst_q[p]),
+      .bypass(rst_n),
+      .selected(port_rst_n[p])
+    );
+  end
 
   // links between stations and partitions
   logic [3:0]  edge_ig_valid;
