@@ -46,8 +46,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]",
+  "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+  "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+  "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+  "reg_wdata[30]", "reg_wdata[31]"
+]
+reason = "addresses are word aligned, and no writable register field lies above bit 11, so the held bits that nothing reads are dropped in synthesis"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset pin reaches only its two-flop synchronizers, one in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_q", "u_bridge.acknowledge_q", "u_regfile.irq_q"]
+reason = "the register port's request and acknowledge levels and the interrupt, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.hold_addr_q", "u_bridge.hold_wdata_q", "u_bridge.hold_we_q"]
+to = ["u_bridge.acc_addr_q", "u_bridge.acc_wdata_q", "u_bridge.acc_we_q"]
+reason = "the access is held while the request is up, and the core domain takes it once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.answer_q"]
+to = ["u_bridge.reg_rdata_q"]
+reason = "the read data is held while the acknowledge is up, and the register domain takes it once the synchronized acknowledge rises"
