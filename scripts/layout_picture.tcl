@@ -6,6 +6,11 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# The supply straps cover the cells at this scale, so they are left out.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# The supply straps cover the cells at this scale, so they are left out. The
+# scale is 0.1 um a pixel unless LAYOUT_RESOLUTION gives another.
+set resolution 0.1
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(LAYOUT_PICTURE)
