@@ -9,10 +9,12 @@ level `andover_tog` is a spine of register stations, the register port, the
 register file and the error log. The partition `tog_port` is hardened once and
 placed four times.
 
-![routed partition](runs/pictures/tog_port_routed.png)
+![routed top](runs/pictures/andover_tog_routed.png)
 
 The design is not signed off. Its state is in `runs/`, and every open item of
-sign-off is listed in `signoff/pending`.
+sign-off is listed in `signoff/pending`. The first whole sign-off runs of both
+levels and the flat timing of the two together are in
+`runs/first_full_pass.rst`.
 
 ## Targets and results
 
@@ -20,16 +22,19 @@ Figures name the run that gave them (records in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, partition, slow corner, 5% OCV | 740.7 ps | setup +2.8 ps, hold +3.6 ps, both modes, all corners | sign-off slack check on the second routed partition (`runs/partition_routed.rst`) |
-| core clock, top | 740.7 ps | -70.8 ps on two unbuffered scan outputs, next worst +15.5 ps (flow's own, routed) | `runs/top_routed.rst` |
+| core clock, partition, slow corner, 5% OCV | 740.7 ps | placed +27.8 ps; routed setup +30.7 ps, hold +5.1 ps (flow's extracted timing) | `runs/first_full_pass.rst` |
+| core clock, top | 740.7 ps | placed +46.0 ps; routed setup +11.3 ps, hold +2.5 ps (flow's extracted timing) | `runs/first_full_pass.rst` |
+| core clock, both levels flat | 740.7 ps | -91.0 ps on the reset pin through the test bypass (since rebuilt from kit gates), -14.5 ps inside a northern partition; hold -8.9 ps in shift | `runs/first_full_pass.rst`, flat timing |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
-| partition utilization | 63% | 63.3% | partition placement check |
+| partition utilization | 63% | 63.3% placed, 66.7% routed | partition placement check, sign-off placement check |
 | channels between partitions | at most 12 um | 11.84 um | top placement check |
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
 | SLVT share of cells | at most 25% | 4.3% (partition) | partition placement check |
-| static IR drop | 3% in all (2% top, 1% partition) | top 0.78% VDD, 0.79% VSS; partition not measured | `runs/top_routed.rst` |
-| testbench mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30) and 95% (19 of 20) | sign-off mutant check |
+| static IR drop | 3% in all (2% top, 1% partition) | top passes sign-off's drop check; partition not yet measured by sign-off | `runs/first_full_pass.rst` |
+| scan | every flip-flop on a chain | 36 chains, 137,015 flip-flops, shift passes on the routed netlists | scan shift simulation |
+| RTL coverage | 90% of lines and branches | 98.98% and 97.48% | sign-off coverage check |
+| testbench mutants | 85% of 30, 70% of 20 in control | top draw: 93% and 95%; partition draw: 83.3% (25 of 30, a miss) | sign-off mutant checks |
 
 ## Documents
 
@@ -49,10 +54,15 @@ ASAP7 platform, Verilator, Yosys and OpenROAD, and the four tools that
 equivalence, with their versions and the step each one runs.
 
     make bench           # the testbench at both levels, through sign-off
-    make place-tog_port  # synthesis, floorplan and placement of the partition
-    make place-andover_tog
+    make flow            # both levels to their routed layouts, GDS and views
     make checks          # the project's own floorplan and scan checks
     make early           # sign-off's early checks on both placed levels
+    make verify          # scan shift, reset check, netlists against the RTL
+    make gates           # sign-off's layout and timing checks on both routed levels
+    make flat-timing     # both levels timed flat, and the partition's budgets
     make model           # the protocol models (outside CI; needs rumur)
+
+A whole sign-off run is `signoff run signoff/tog_port.toml`, then
+`signoff run signoff/andover_tog.toml`, each after `make flow`.
 
 The test command, which CI runs, is `make ci`.
