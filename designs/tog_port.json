@@ -45,6 +45,7 @@
   "bench": {
     "top": "andover_tb",
     "files": [
+      "rtl/common/tog_test_mux.sv",
       "rtl/spine/andover_tog.sv",
       "rtl/spine/tog_cfg_fanout.sv",
       "rtl/spine/tog_error_log.sv",
