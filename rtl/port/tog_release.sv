@@ -91,6 +91,7 @@ module tog_release
   logic [QUEUES-1:0]      pop_next;
   logic [QUEUES-1:0]      request_release;
   logic [QUEUES-1:0]      request_discard;
+  logic                   release_room;
   logic [QUEUES-1:0]      append;
   logic [QUEUES-1:0]      land;
   logic [QUEUES-1:0]      chain_update;
@@ -102,6 +103,7 @@ module tog_release
   logic [SLOT_W-1:0]      head_slot [QUEUES];
   logic [SEQ_W-1:0]       head_seq [QUEUES];
   logic [SLOT_W-1:0]      next_slot [QUEUES];
+  logic [QUEUES-1:0]      ahead;
   logic [DESC_W-1:0]      store_head [QUEUES];
   logic [DESC_W-1:0]      store_tail [QUEUES];
 
@@ -372,6 +374,7 @@ module tog_release
       .pick(pick[q]),
       .unpick(unpick[q]),
       .pop(pop[q]),
+      .release_room,
       .request_release(request_release[q]),
       .request_discard(request_discard[q]),
       .append(append[q]),
@@ -398,6 +401,7 @@ module tog_release
       .head_slot(head_slot[q]),
       .head_seq(head_seq[q]),
       .next_slot(next_slot[q]),
+      .ahead(ahead[q]),
       .empty(empty[q])
     );
   end
@@ -473,7 +477,6 @@ module tog_release
 
   // Arbiter
 
-  logic                release_room;
   logic                discard_room;
   logic [GROUPS-1:0]   choose_group;
   logic [3*GROUPS-1:0] choose_index;
@@ -497,7 +500,8 @@ module tog_release
   );
 
   // Descriptor fields of the grant are chosen with level 2. A group winner names the head of its
-  // queue in the grant cycle, which is N when the queue is popped now.
+  // queue in the grant cycle, which is N when the queue is popped now or when the winner is a
+  // discard ahead of H.
   localparam int FRONT_W = DESC_W + BEATS_W + ENTRY_W;
 
   logic [FRONT_W-1:0] winner_front [GROUPS];
@@ -509,22 +513,22 @@ module tog_release
   for (genvar g = 0; g < GROUPS; g++) begin : g_front
     logic [FRONT_W-1:0] head_front;
     logic [FRONT_W-1:0] next_front;
-    logic               popped;
+    logic               use_next;
 
     always_comb begin
       head_front = '0;
       next_front = '0;
-      popped = 1'b0;
+      use_next = 1'b0;
       for (int i = 0; i < 8; i++) begin
         if (8 * g + i < QUEUES && choose_index[3*g +: 3] == 3'(i)) begin
           head_front = head_front | {head_slot[8*g+i][SLOT_W-1 -: DESC_W], head_slot[8*g+i][15:0]};
           next_front = next_front | {next_slot[8*g+i][SLOT_W-1 -: DESC_W], next_slot[8*g+i][15:0]};
-          popped = popped | pop[8*g+i];
+          use_next = use_next | pop[8*g+i] | ahead[8*g+i];
         end
       end
     end
 
-    assign winner_front[g] = popped ? next_front : head_front;
+    assign winner_front[g] = use_next ? next_front : head_front;
   end
 
   always_comb begin

@@ -2,7 +2,8 @@
 // of eight queues into that group's winner register, which holds the pick until level 2 grants
 // it. Level 2 picks one group winner into the grant register. A winner whose grant FIFO has no
 // room is dropped when its group has a request of the other kind, so that discards never wait
-// behind releases held up by the egress.
+// behind releases held up by the egress. A release winner's own queue counts here too, since
+// dropping it lets that queue's N be discarded ahead of H.
 module tog_release_arbiter #(
   parameter int QUEUES = 73,
   parameter int GROUPS = (QUEUES + 7) / 8,
@@ -87,8 +88,8 @@ module tog_release_arbiter #(
 
       // requests of the kind that the held winner is not
       assign held_here = held_valid[g] && (held_index[g] == 3'(i));
-      assign other[i] = !held_here && (held_discard[g] ? (release_wide[8*g+i] && release_room)
-                                                       : (discard_wide[8*g+i] && discard_room));
+      assign other[i] = held_discard[g] ? (!held_here && release_wide[8*g+i] && release_room)
+                                        : (discard_wide[8*g+i] && discard_room);
 
       // a dropped queue asks again once its count is lowered
       assign dropping = drop[g] && held_here;

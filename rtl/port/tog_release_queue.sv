@@ -3,7 +3,8 @@
 // slots behind them. Older descriptors wait in the link store, and the queue keeps only their head
 // and tail. A pop shifts every slot down by one and, while the link store holds more of the queue,
 // reserves the last slot for a refill read. Four slots cover the eight cycles from a pop to the
-// grant of its refill, so a queue fed from the link store keeps up with the store.
+// grant of its refill, so a queue fed from the link store keeps up with the store. An N to be
+// discarded may go ahead of an H that cannot leave yet, which pops N and leaves H in place.
 module tog_release_queue
   import tog_pkg::*;
 #(
@@ -19,6 +20,7 @@ module tog_release_queue
   input  logic                pick,
   input  logic                unpick,
   input  logic                pop,
+  input  logic                release_room,
   output logic                request_release,
   output logic                request_discard,
 
@@ -52,6 +54,7 @@ module tog_release_queue
   output logic [SLOT_W-1:0]   head_slot,
   output logic [SEQ_W-1:0]    head_seq,
   output logic [SLOT_W-1:0]   next_slot,
+  output logic                ahead,
   output logic                empty
 );
 
@@ -74,6 +77,16 @@ module tog_release_queue
   logic                         next_posted_seen;
   logic [1:0]                   picks;
 
+  // A pick in flight for N ahead of H is counted as 3, so that no other request is made meanwhile,
+  // and its grant pops N.
+  localparam logic [1:0] AHEAD_PICK = 2'd3;
+
+  logic pop_head;
+  logic pop_ahead;
+
+  assign pop_head = pop && !ahead;
+  assign pop_ahead = pop && ahead;
+
   // slots in use now, and once this cycle's pop is done, filled from slot 0 up without gaps
   logic [SLOTS-1:0] used;
   logic [SLOTS-1:0] kept_valid;
@@ -82,8 +95,20 @@ module tog_release_queue
   logic [SLOTS-1:0] first_free;
 
   assign used = valid | reserved;
-  assign kept_valid = pop ? (valid >> 1) : valid;
-  assign kept_reserved = pop ? (reserved >> 1) : reserved;
+
+  always_comb begin
+    if (pop_head) begin
+      kept_valid = valid >> 1;
+      kept_reserved = reserved >> 1;
+    end else if (pop_ahead) begin
+      kept_valid = {1'b0, valid[SLOTS-1:2], valid[0]};
+      kept_reserved = {1'b0, reserved[SLOTS-1:2], reserved[0]};
+    end else begin
+      kept_valid = valid;
+      kept_reserved = reserved;
+    end
+  end
+
   assign kept_used = kept_valid | kept_reserved;
   assign first_free = ~kept_used & {kept_used[SLOTS-2:0], 1'b1};
 
@@ -100,7 +125,7 @@ module tog_release_queue
   assign refill = pop && stored;
   assign append_direct = !stored && (pop || !used[SLOTS-1]);
   assign append_store = append && !append_direct;
-  assign move = {SLOTS{pop}} & (valid >> 1);
+  assign move = {SLOTS{pop}} & (valid >> 1) & ~SLOTS'(pop_ahead);
   always_comb begin
     for (int k = 0; k < SLOTS; k++)
       land_at[k] = land && kept_reserved[k] && !(|(kept_reserved & SLOTS'((1 << k) - 1)));
@@ -271,25 +296,41 @@ module tog_release_queue
     end
   end
 
+  // H is picked first, N while H waits for its grant. An N to be discarded is also picked
+  // ahead of an H that waits for its rules or for room in the release grants, so that egress
+  // back-pressure does not hold up a purge behind one verified head.
+  logic request_ahead;
+
+  assign request_release = (picks == 2'd0 && head_elig == RELEASE)
+                        || (picks == 2'd1 && next_elig == RELEASE);
+  assign request_ahead = picks == 2'd0 && next_elig == DISCARD
+                      && (head_elig == NONE || (head_elig == RELEASE && !release_room));
+  assign request_discard = (picks == 2'd0 && head_elig == DISCARD)
+                        || (picks == 2'd1 && next_elig == DISCARD)
+                        || request_ahead;
+
   // picks outstanding, with the late pick in the last mux
   logic [1:0] picks_kept;
+  logic [1:0] picks_taken;
 
-  assign picks_kept = picks - 2'(unpick) - 2'(pop);
+  always_comb begin
+    if (ahead)
+      picks_kept = (unpick || pop) ? 2'd0 : AHEAD_PICK;
+    else
+      picks_kept = picks - 2'(unpick) - 2'(pop);
+    picks_taken = request_ahead ? AHEAD_PICK : picks_kept + 2'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       picks <= 2'd0;
     else if (pick)
-      picks <= picks_kept + 2'd1;
+      picks <= picks_taken;
     else
       picks <= picks_kept;
   end
 
-  // H is picked first, N while H waits for its grant
-  assign request_release = (picks == 2'd0 && head_elig == RELEASE)
-                        || (picks == 2'd1 && next_elig == RELEASE);
-  assign request_discard = (picks == 2'd0 && head_elig == DISCARD)
-                        || (picks == 2'd1 && next_elig == DISCARD);
+  assign ahead = picks == AHEAD_PICK;
 
   // link store part
   logic [DESC_W-1:0] append_desc;

@@ -4,6 +4,8 @@
 // write, and it is judged by the entry as it was, so the write applies on top of it. Every
 // stream compares its three marks with the verdict's while the lookup runs, which fits lookup
 // and update into one cycle, and while a stream is frozen its mark output holds as the limit.
+// A fail ahead of the numbers is kept until they reach it, and fails the stream again if it
+// enters RUN before then. Outside RUN and while failed, each mark follows its class's numbers.
 module tog_verdict
   import tog_pkg::*;
 #(
@@ -185,6 +187,53 @@ module tog_verdict
 
   assign fail_counted = verdict_usable && !verdict_pass && !(|(verdict_select & run & ~failed));
 
+  // Fails ahead of the numbers. Every fail is noted, and its class's last number and kept fail
+  // are looked up a cycle later, off the verdict's path. The furthest fail ahead is kept until the
+  // numbers reach it, which they do one at a time, so an equal compare ends it.
+  logic                            noted_valid;
+  logic [NUM_STREAMS-1:0]          noted_select;
+  logic [2:0]                      noted_class;
+  logic [SEQ_W-1:0]                noted_seq;
+  logic [SEQ_W-1:0]                noted_last;
+  logic [SEQ_W-1:0]                noted_kept;
+  logic                            noted_pending;
+  logic                            noted_ahead;
+  logic [NUM_MARKS-1:0]            fail_pending;
+  logic [NUM_MARKS-1:0][SEQ_W-1:0] fail_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      noted_valid <= 1'b0;
+    else
+      noted_valid <= verdict_usable && !verdict_pass;
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_usable && !verdict_pass) begin
+      noted_select <= verdict_select;
+      noted_class <= verdict_class_hot;
+      noted_seq <= verdict_seq;
+    end
+  end
+
+  always_comb begin
+    noted_last = '0;
+    noted_kept = '0;
+    noted_pending = 1'b0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (noted_select[s] && noted_class[c]) begin
+          noted_last = noted_last | last[s*3 + c];
+          noted_kept = noted_kept | fail_mark[s*3 + c];
+          noted_pending = noted_pending | fail_pending[s*3 + c];
+        end
+      end
+    end
+  end
+
+  assign noted_ahead = noted_valid && !seq_le(noted_seq, noted_last)
+                       && !(noted_pending && !seq_le(noted_kept, noted_seq));
+
   // data error
   logic [NUM_STREAMS-1:0] data_fail;
 
@@ -359,6 +408,52 @@ module tog_verdict
   assign enter_stream = {NUM_STREAMS{entering}} & write_stream;
   assign leave_stream = {NUM_STREAMS{leaving}} & write_stream;
 
+  // entering RUN with a fail still ahead of the numbers
+  logic [NUM_STREAMS-1:0] refail_stream;
+  logic                   refail;
+  logic [SEQ_W-1:0]       refail_mark;
+
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++)
+      refail_stream[s] = enter_stream[s] && !binding && (|fail_pending[s*3 +: 3]);
+  end
+
+  assign refail = |refail_stream;
+
+  // the lowest class's fail is logged
+  always_comb begin
+    refail_mark = '0;
+    for (int c = 2; c >= 0; c--) begin
+      for (int s = 0; s < NUM_STREAMS; s++) begin
+        if (commit_select[s] && fail_pending[s*3 + c])
+          refail_mark = fail_mark[s*3 + c];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < NUM_MARKS; i++) begin : g_fail
+    localparam int STREAM = i / 3;
+    localparam int CLASS = i % 3;
+
+    logic noted_here;
+
+    assign noted_here = noted_ahead && noted_select[STREAM] && noted_class[CLASS];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || bind_stream[STREAM] || pending_bind[STREAM])
+        fail_pending[i] <= 1'b0;
+      else if (noted_here)
+        fail_pending[i] <= 1'b1;
+      else if (fail_mark[i] == last[i])
+        fail_pending[i] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (noted_here)
+        fail_mark[i] <= noted_seq;
+    end
+  end
+
   // The marks follow a taken write one cycle after the table, so the refusal rule stays
   // off their path. The table already holds the new entry then, and the release limit
   // only trails by that cycle.
@@ -420,11 +515,11 @@ module tog_verdict
           run[s] <= commit_value[10:9] == STATE_RUN;
         end
         if (bind_stream[s] || enter_stream[s])
-          failed[s] <= 1'b0;
+          failed[s] <= refail_stream[s];
         else if (verdict_fail[s] || data_fail[s])
           failed[s] <= 1'b1;
         if (enter_stream[s])
-          frozen[s] <= 1'b0;
+          frozen[s] <= refail_stream[s];
         else if (bind_stream[s])
           frozen[s] <= leave_stream[s];
         else if (verdict_fail[s] || data_fail[s] || leave_stream[s])
@@ -453,10 +548,15 @@ module tog_verdict
   end
 
   // Marks, one gated group per stream. The verdict's compare only steers the last mux in
-  // front of the marks, and the gates open for any pass that names the stream.
+  // front of the marks, and the gates open for any pass that names the stream. Outside RUN and
+  // while failed a mark behind its class's last number moves up to it, so that it never falls
+  // half the range behind. The compare is registered, and the mark then takes the last number
+  // as it stands, which can only be further on. A pass, binding or reset in the compare's cycle
+  // cancels it, since the mark must never move back.
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_marks
     logic                  update;
     logic                  mark_load;
+    logic [2:0]            follow;
     logic [2:0][SEQ_W-1:0] pass_value;
     logic [2:0][SEQ_W-1:0] hold_value;
     logic [2:0][SEQ_W-1:0] live_next;
@@ -465,9 +565,20 @@ module tog_verdict
     logic                  live_clk;
     logic                  mark_clk;
 
-    // while frozen the mark output holds the limit
-    assign update = clear_marks || pending_bind[s] || pending_enter[s] || pass_here[s];
-    assign mark_load = clear_marks || pending_bind[s] || (update && !frozen[s]);
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        if (!rst_n)
+          follow[c] <= 1'b0;
+        else
+          follow[c] <= (!run[s] || failed[s]) && !seq_le(last[s*3 + c], live[s*3 + c])
+                       && !pass_class[s][c] && !pending_bind[s] && !clear_marks;
+      end
+    end
+
+    // While frozen the mark output holds the limit. Entering RUN loads it even so, since a
+    // stream that fails again as it enters takes the entry's marks as its limits.
+    assign update = clear_marks || pending_bind[s] || pending_enter[s] || pass_here[s] || (|follow);
+    assign mark_load = clear_marks || pending_bind[s] || pending_enter[s] || (update && !frozen[s]);
 
     // binding together with leaving RUN sets the limits to zero
     assign limit_clear = pending_bind[s] && frozen[s];
@@ -487,6 +598,8 @@ module tog_verdict
           hold_value[c] = '0;
         else if (pending_enter[s] && last_ahead[c])
           hold_value[c] = entry_last[c];
+        else if (follow[c])
+          hold_value[c] = last[s*3 + c];
         else
           hold_value[c] = live[s*3 + c];
 
@@ -551,23 +664,39 @@ module tog_verdict
   logic [2:0][15:0]             event_info;
   logic                         config_event;
   logic                         config_refused;
+  logic                         config_refail;
+  logic [SEQ_W-1:0]             config_fail_mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       config_event <= 1'b0;
     else
-      config_event <= refused || (accepted && leaving && !entry_failed);
+      config_event <= refused || (accepted && leaving && !entry_failed) || refail;
   end
 
   always_ff @(posedge clk) begin
-    if (commit_valid)
+    if (commit_valid) begin
       config_refused <= refused;
+      config_refail <= refail;
+      config_fail_mark <= refail_mark;
+    end
+  end
+
+  always_comb begin
+    if (config_refused) begin
+      event_code[0] = ERR_REFUSED;
+      event_info[0] = 16'(commit_value);
+    end else if (config_refail) begin
+      event_code[0] = ERR_FAIL;
+      event_info[0] = config_fail_mark;
+    end else begin
+      event_code[0] = ERR_LEAVE;
+      event_info[0] = 16'd0;
+    end
   end
 
   assign event_valid[0] = config_event;
-  assign event_code[0] = config_refused ? ERR_REFUSED : ERR_LEAVE;
   assign event_stream[0] = commit_stream;
-  assign event_info[0] = config_refused ? 16'(commit_value) : 16'd0;
 
   assign event_valid[1] = |verdict_fail;
   assign event_code[1] = ERR_FAIL;
