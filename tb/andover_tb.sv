@@ -886,6 +886,7 @@ module andover_tb;
     int n;
     bit acked;
     bit applied;
+    bit open;
     logic [10:0] old_value;
     logic [31:0] back;
     old_value = model[p].entry_value(e);
@@ -901,9 +902,10 @@ module andover_tb;
     model[p].cfg_start(e);
     reg_begin(1'b1, stream_addr(p, e), {21'd0, value}, back, acked);
     decision = model[p].cfg_decide(e);
+    open = model[p].refail_open(e);
     accepted = decision == 0;
     applied = 1'b0;
-    if (!readback && decision != 2) begin
+    if (!readback && decision != 2 && !open) begin
       model[p].cfg_apply(e, accepted);
       apply_hooks(p);
       applied = 1'b1;
@@ -922,6 +924,8 @@ module andover_tb;
         model[p].fail($sformatf("write 0x%03h to STREAM[%0d] refused, nothing of the stream held", value, e));
       if (decision == 1 && accepted)
         model[p].fail($sformatf("write 0x%03h to STREAM[%0d] accepted while the stream is held", value, e));
+      if (open)
+        model[p].refail_seen(e, back[18]);
       model[p].cfg_apply(e, accepted);
       apply_hooks(p);
     end
@@ -1811,6 +1815,44 @@ module andover_tb;
       ready_percent[p] = 100;
   endtask
 
+  // A verified write waits at the head of its queue for room in the release grants, with the
+  // egress held, while its stream fails. The TLPs to discard behind it must go ahead of it, so
+  // the purge ends with the egress still held, and once the egress takes beats again the write
+  // leaves and the reads behind it follow.
+  task automatic purge_behind_head(int p, int e);
+    tog_tlp posted [$];
+    tog_tlp reads [$];
+    logic [7:0] sid;
+    logic [31:0] value;
+    sid = entry_sid(e);
+    settle(p, 3000);
+    bind_stream(p, e, sid, RUN);
+    ready_percent[p] = 0;
+    for (int k = 0; k < 24; k++)
+      void'(send(p, tog_tlp::KIND_MWR, 1, unbound_sid(p, 2), 1'b0));
+    for (int k = 0; k < 10; k++)
+      posted.push_back(send(p, tog_tlp::KIND_MWR, 1, sid, 1'b1));
+    for (int k = 0; k < 2; k++)
+      reads.push_back(send(p, tog_tlp::KIND_MRD, 1, sid, 1'b1));
+    wait_stored(reads[1]);
+    cycles(20);
+    verdict_later(p, 1'b1, POSTED, sid, posted[0].engine_seq);
+    verdict_later(p, 1'b1, NONPOSTED, sid, reads[1].engine_seq);
+    cycles(20);
+    verdict_later(p, 1'b0, POSTED, sid, posted[0].engine_seq);
+    cycles(tog_port_model::PURGE_GRACE + 40);
+    reg_read(count_addr(p, 5), value);
+    if (!model[p].purges_counted(value))
+      error($sformatf("port %0d: COUNT[5] is %0d with the egress held behind a verified head (%s)", p, value,
+                      model[p].purges_describe()));
+    if (posted[0].status != tog_tlp::HELD)
+      error($sformatf("port %0d: %s is not held with the egress held", p, posted[0].describe()));
+    ready_percent[p] = 100;
+    wait_left(posted[0], 500);
+    foreach (reads[i])
+      wait_left(reads[i], 200);
+  endtask
+
   task automatic test_purge();
     tog_tlp posted [4][$];
     tog_tlp nonposted [4][$];
@@ -1986,6 +2028,7 @@ module andover_tb;
       wait_left(again[i], 400);
 
     purge_beside_releases();
+    purge_behind_head(0, 0);
     drain(3000);
     final_checks(1'b1);
   endtask
@@ -2032,6 +2075,94 @@ module andover_tb;
     end
   endtask
 
+  // RUN entry of entry e, which must fail the stream again or not
+  task automatic enter_expect(int p, int e, bit refail);
+    cycles(tog_port_model::REFAIL_WINDOW);
+    set_state(p, e, RUN, 1'b0);
+    if (model[p].st_failed[e] != refail)
+      error($sformatf("bench: the model has failed bit %0d after entering RUN, not %0d", model[p].st_failed[e],
+                      refail));
+    stream_check(p, e);
+  endtask
+
+  // A fail for numbers that no TLP has taken yet, given while the stream is outside RUN, fails
+  // it as it enters RUN. Its TLPs then come with t set and are discarded at ingress, and the
+  // later pass releases nothing. The writes are 0x321 and 0x521. Then two fails come out of
+  // order while the stream is failed: the one further ahead must still fail the next entry after
+  // the nearer number is taken, and once its own number is taken an entry is clean again. A pass
+  // given ahead of the numbers before that entry must stay, though the mark follows them.
+  task automatic early_fail(int p, int e);
+    tog_tlp tlps [$];
+    tog_tlp last;
+    logic [7:0] sid;
+    longint presented;
+    sid = 8'h21;
+    bind_stream(p, e, sid, LOCKED);
+    for (int k = 0; k < 4; k++)
+      tlps.push_back(make_tlp(p, tog_tlp::KIND_MWR, 1, sid, 1'b1));
+    verdict_now(p, 1'b0, POSTED, sid, tlps[0].engine_seq, presented);
+    enter_expect(p, e, 1'b1);
+    for (int k = 0; k < 2; k++)
+      send_q[p].push_back(tlps[k]);
+    wait_sent(p, 200);
+    verdict_now(p, 1'b1, POSTED, sid, tlps[1].engine_seq, presented);
+
+    verdict_now(p, 1'b0, POSTED, sid, tlps[3].engine_seq, presented);
+    verdict_now(p, 1'b0, POSTED, sid, tlps[2].engine_seq, presented);
+    send_q[p].push_back(tlps[2]);
+    wait_sent(p, 200);
+    set_state(p, e, LOCKED, 1'b0);
+    enter_expect(p, e, 1'b1);
+    send_q[p].push_back(tlps[3]);
+    wait_sent(p, 200);
+    cycles(100);
+    foreach (tlps[i])
+      if (tlps[i].status != tog_tlp::DISCARDED || tlps[i].out_cycle != 0)
+        error($sformatf("port %0d: %s was not discarded after a fail given ahead of it", p, tlps[i].describe()));
+
+    set_state(p, e, LOCKED, 1'b0);
+    last = make_tlp(p, tog_tlp::KIND_MWR, 1, sid, 1'b1);
+    verdict_now(p, 1'b1, POSTED, sid, last.engine_seq, presented);
+    enter_expect(p, e, 1'b0);
+    send_q[p].push_back(last);
+    wait_left(last, 200);
+    if (last.out_cycle == 0 || last.out_cycle - last.eop_cycle > 40)
+      error($sformatf("port %0d: %s did not leave at once on its pass given before RUN", p, last.describe()));
+  endtask
+
+  // Outside RUN the mark follows the numbers. After 32,768 TLPs numbered there, a mark left at 0
+  // would look half the range ahead of the next number and release it unverified. At one TLP
+  // every two cycles this takes over 65,000 cycles, so it runs only with +wrap.
+  task automatic numbers_wrap(int p, int e);
+    tog_tlp last;
+    tog_tlp waiting;
+    logic [7:0] sid;
+    longint presented;
+    int sent;
+    sid = entry_sid(e);
+    bind_stream(p, e, sid, LOCKED);
+    sent = 0;
+    while (sent < 32768) begin
+      if (send_q[p].size() < 4) begin
+        last = send(p, tog_tlp::KIND_MWR, 1, sid, 1'b0);
+        sent++;
+      end
+      else begin
+        @(posedge clk);
+      end
+    end
+    wait_left(last, 2000);
+    $display("port %0d: %0d TLPs numbered outside RUN by cycle %0d", p, sent, cyc);
+    set_state(p, e, RUN, 1'b0);
+    waiting = send(p, tog_tlp::KIND_MWR, 1, sid, 1'b1);
+    wait_stored(waiting);
+    cycles(100);
+    if (waiting.status >= tog_tlp::LEAVING)
+      error($sformatf("port %0d: %s left without a pass after %0d numbers outside RUN", p, waiting.describe(), sent));
+    verdict_now(p, 1'b1, POSTED, sid, waiting.engine_seq, presented);
+    wait_left(waiting, 200);
+  endtask
+
   task automatic test_run_entry();
     tog_tlp early [$];
     tog_tlp trusted [$];
@@ -2040,7 +2171,7 @@ module andover_tb;
     logic [7:0] sid_b;
     logic [7:0] sid_c;
     int e;
-    watchdog = 60000;
+    watchdog = $test$plusargs("wrap") ? 160000 : 60000;
     e = entry_of(0, 1);
     sid_a = sid_of(0, 0);
     sid_b = sid_of(1, 0);
@@ -2049,6 +2180,7 @@ module andover_tb;
     engine[0].set_policy(sid_a, 1'b1, 400, 400, 0);
     bind_stream(1, e, sid_b, LOCKED);
     bind_stream(2, e, sid_c, LOCKED);
+    early_fail(3, 3);
 
     // port 2: steady untrusted traffic
     gen_sids[2].push_back(sid_c);
@@ -2111,12 +2243,54 @@ module andover_tb;
     set_state(0, e, RUN, 1'b1);
     for (int k = 0; k < 5; k++)
       void'(send(0, (k % 2 == 1) ? tog_tlp::KIND_CPLD : tog_tlp::KIND_MWR, 1, sid_a, 1'b1));
+    if ($test$plusargs("wrap"))
+      numbers_wrap(3, 6);
     drain(3000);
     final_checks(1'b1);
   endtask
 
   // ------------------------------------------------------------------
   // rebind (DR-5)
+
+  // A stream fails, and is unbound and bound again with its lock state left at RUN. The binding
+  // ends the freeze, so its new trusted TLPs wait for their passes and leave on them.
+  task automatic rebind_after_fail(int p, int e);
+    tog_tlp purged [$];
+    tog_tlp fresh [$];
+    logic [7:0] sid;
+    longint presented;
+    bit accepted;
+    sid = sid_of(p, 0);
+    bind_stream(p, e, sid, RUN);
+    for (int k = 0; k < 3; k++)
+      purged.push_back(send(p, tog_tlp::KIND_MWR, 1, sid, 1'b1));
+    wait_stored(purged[2]);
+    verdict_now(p, 1'b0, POSTED, sid, purged[2].engine_seq, presented);
+    cycles(tog_port_model::PURGE_GRACE + 20);
+    stream_write(p, e, {RUN, 1'b0, sid}, 1'b0, accepted);
+    if (!accepted)
+      error($sformatf("port %0d: unbinding the failed entry %0d was refused", p, e));
+    engine[p].reset_counts(sid);
+    stream_write(p, e, {RUN, 1'b1, sid}, 1'b0, accepted);
+    if (!accepted)
+      error($sformatf("port %0d: binding entry %0d again was refused", p, e));
+    stream_check(p, e);
+    for (int k = 0; k < 4; k++)
+      fresh.push_back(send(p, (k % 2 == 1) ? tog_tlp::KIND_MRD : tog_tlp::KIND_MWR, 1, sid, 1'b1));
+    wait_stored(fresh[3]);
+    cycles(20);
+    if (fresh[0].status != tog_tlp::HELD)
+      error($sformatf("port %0d: %s is not held for its pass after the stream was bound again", p,
+                      fresh[0].describe()));
+    verdict_later(p, 1'b1, POSTED, sid, fresh[2].engine_seq);
+    verdict_later(p, 1'b1, NONPOSTED, sid, fresh[3].engine_seq);
+    foreach (fresh[i]) begin
+      wait_left(fresh[i], 200);
+      if (fresh[i].status != tog_tlp::DELIVERED)
+        error($sformatf("port %0d: %s did not leave on its pass after the stream was bound again", p,
+                        fresh[i].describe()));
+    end
+  endtask
 
   task automatic test_rebind();
     tog_tlp held [$];
@@ -2126,6 +2300,7 @@ module andover_tb;
     bit accepted;
     watchdog = 60000;
     e = entry_of(0, 1);
+    rebind_after_fail(3, e);
 
     // port 0: covered, untrusted and uncovered TLPs held
     sid_old = sid_of(0, 0);

@@ -32,6 +32,8 @@ class tog_port_model;
   logic [15:0] st_last [MAX_STREAMS][3];
   logic [15:0] st_mark [MAX_STREAMS][3];
   logic [15:0] st_limit [MAX_STREAMS][3];
+  bit st_fail_kept [MAX_STREAMS][3];
+  logic [15:0] st_fail_mark [MAX_STREAMS][3];
   int st_bind_epoch [MAX_STREAMS];
   int st_run_epoch [MAX_STREAMS];
   longint st_purge_cycle [MAX_STREAMS];
@@ -42,6 +44,15 @@ class tog_port_model;
   bit st_busy_start [MAX_STREAMS];
   bit st_tbusy_start [MAX_STREAMS];
   longint st_request_cycle [MAX_STREAMS];
+
+  // A TLP numbered near a write to enter RUN may reach a kept fail before or after the write
+  // takes effect, and the gate numbers a TLP some cycles after its sop beat is taken. Near a
+  // fail or a kept fail's end the stream's failed bit, read back, says which.
+  localparam int REFAIL_WINDOW = 300;
+  longint st_fail_touch [MAX_STREAMS];
+  bit st_refail_start [MAX_STREAMS];
+  bit st_refail_read [MAX_STREAMS];
+  bit st_refail_value [MAX_STREAMS];
 
   // TLPs since the last core reset
   tog_tlp all [$];
@@ -139,6 +150,8 @@ class tog_port_model;
         st_last[e][k] = 16'd0;
         st_mark[e][k] = 16'd0;
         st_limit[e][k] = 16'd0;
+        st_fail_kept[e][k] = 1'b0;
+        st_fail_mark[e][k] = 16'd0;
       end
       st_bind_epoch[e] = st_bind_epoch[e] + 1;
       st_run_epoch[e] = st_run_epoch[e] + 1;
@@ -148,6 +161,10 @@ class tog_port_model;
       st_busy_start[e] = 1'b0;
       st_tbusy_start[e] = 1'b0;
       st_request_cycle[e] = 0;
+      st_fail_touch[e] = -1000000;
+      st_refail_start[e] = 1'b0;
+      st_refail_read[e] = 1'b0;
+      st_refail_value[e] = 1'b0;
     end
     all.delete();
     fifo.delete();
@@ -283,6 +300,23 @@ class tog_port_model;
     else begin
       count[1]++;
     end
+
+    // a fail ahead of the numbers is kept until they reach it
+    if (!pass)
+      st_fail_touch[e] = now;
+    if (!pass && !seq_le(seq, st_last[e][cls]) &&
+        (!st_fail_kept[e][cls] || seq_le(st_fail_mark[e][cls], seq))) begin
+      st_fail_kept[e][cls] = 1'b1;
+      st_fail_mark[e][cls] = seq;
+      trace(sid, $sformatf("fail class %0d seq %0d kept, last number %0d", cls, seq, st_last[e][cls]));
+    end
+  endfunction
+
+  function bit fail_kept(int e);
+    for (int k = 0; k < 3; k++)
+      if (st_fail_kept[e][k])
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Freeze on a fail or on leaving RUN. A TLP still arriving is judged against the limit at its
@@ -409,6 +443,12 @@ class tog_port_model;
     if (e >= 0) begin
       st_last[e][tlp.cls] = st_last[e][tlp.cls] + 16'd1;
       tlp.seq = st_last[e][tlp.cls];
+      if (st_fail_kept[e][tlp.cls] && tlp.seq == st_fail_mark[e][tlp.cls]) begin
+        st_fail_kept[e][tlp.cls] = 1'b0;
+        st_fail_touch[e] = now;
+      end
+      if ((st_state[e] != RUN || st_failed[e]) && seq_le(st_mark[e][tlp.cls], tlp.seq))
+        st_mark[e][tlp.cls] = tlp.seq;
       tlp.bind_epoch = st_bind_epoch[e];
       tlp.run_epoch = st_run_epoch[e];
       if (tlp.seq != tlp.engine_seq && notes < 4) begin
@@ -779,6 +819,24 @@ class tog_port_model;
     st_request_cycle[e] = now;
     st_busy_start[e] = stream_busy(e, 1'b0, 1'b0);
     st_tbusy_start[e] = stream_busy(e, 1'b1, 1'b0);
+    st_refail_start[e] = fail_kept(e);
+    st_refail_read[e] = 1'b0;
+  endfunction
+
+  // whether an entry into RUN fails the stream again cannot be told before the read-back
+  function bit refail_open(int e);
+    logic [10:0] old_value;
+    logic [10:0] new_value;
+    old_value = entry_value(e);
+    new_value = st_pending_value[e];
+    if (is_binding(old_value, new_value) || new_value[10:9] != RUN || old_value[10:9] == RUN)
+      return 1'b0;
+    return st_refail_start[e] != fail_kept(e) || now - st_fail_touch[e] < longint'(REFAIL_WINDOW);
+  endfunction
+
+  function void refail_seen(int e, bit failed);
+    st_refail_read[e] = 1'b1;
+    st_refail_value[e] = failed;
   endfunction
 
   // outcome: 0 accept, 1 refuse, 2 either
@@ -813,6 +871,7 @@ class tog_port_model;
     bit binding;
     bit enter;
     bit leave;
+    bit refail;
     tog_tlp x;
     old_value = entry_value(e);
     new_value = st_pending_value[e];
@@ -851,9 +910,13 @@ class tog_port_model;
         st_last[e][k] = 16'd0;
         st_mark[e][k] = 16'd0;
         st_limit[e][k] = 16'd0;
+        st_fail_kept[e][k] = 1'b0;
       end
       st_failed[e] = 1'b0;
-      st_frozen_known[e] = 1'b0;
+
+      // a binding ends a freeze, unless the same write leaves RUN
+      st_frozen[e] = leave;
+      st_frozen_known[e] = 1'b1;
     end
 
     if (enter) begin
@@ -864,6 +927,25 @@ class tog_port_model;
         if (seq_le(st_mark[e][k], st_last[e][k]))
           st_mark[e][k] = st_last[e][k];
       st_run_epoch[e] = st_run_epoch[e] + 1;
+      refail = st_refail_read[e] ? st_refail_value[e] : fail_kept(e);
+      if (refail) begin
+        // A fail kept for TLPs not yet numbered fails the stream at once, since they would
+        // arrive trusted. Which class's fail is logged is open when the outcome was.
+        if (st_refail_read[e]) begin
+          log_push(3'd1, e, 16'd0, 16'h0000);
+        end
+        else begin
+          for (int k = 0; k < 3; k++) begin
+            if (st_fail_kept[e][k]) begin
+              log_push(3'd1, e, st_fail_mark[e][k], 16'hFFFF);
+              break;
+            end
+          end
+        end
+        st_failed[e] = 1'b1;
+        freeze(e, now);
+        irq_events[0] = 1'b1;
+      end
     end
 
     st_sid[e] = new_value[7:0];
