@@ -21,9 +21,10 @@ pipeline_classes_SETTINGS := NUM_STREAMS=1 NUM_CLASSES=2 UNTRUSTED_TRAFFIC=false
 pipeline_purge_SETTINGS := NUM_STREAMS=1 NUM_DESCS=4 NUM_ENTRIES=4 MAX_BEATS=1 \
   RELEASE_DEPTH=1 GROUP_SIZE=1 LS_LATENCY=3 PR_LATENCY=4 EG_DEPTH=6
 
-# the proposed changes, for model-changed
-MODEL_CHANGES := KEEP_EARLY_FAIL=true BIND_ENDS_FREEZE=true MARK_FOLLOWS_NUMBERS=true \
-  DISCARD_AHEAD=true
+# An earlier specification's rules, for model-original. Three of its five runs
+# fail, each on one of the holes that the rules now in force close.
+MODEL_ORIGINAL := KEEP_EARLY_FAIL=false BIND_ENDS_FREEZE=false MARK_FOLLOWS_NUMBERS=false \
+  DISCARD_AHEAD=false
 
 # The messages model reports a state in which nothing can fire, and the
 # pipeline model, whose clock can always fire, a state that no cycle changes.
@@ -34,7 +35,7 @@ model_source = $(MODEL_DIR)$(firstword $(subst _, ,$(1))).m
 model_deadlock = $($(firstword $(subst _, ,$(1)))_DEADLOCK)
 model_override = sed -e '' $(foreach s,$(1),-e 's/^\(  $(firstword $(subst =, ,$(s))) : \).*;/\1$(lastword $(subst =, ,$(s)));/')
 
-.PHONY: model model-changed
+.PHONY: model model-original
 
 model: $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).log)
 	@failed=0; \
@@ -50,9 +51,9 @@ model: $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).log)
 	done; \
 	test $$failed = 0
 
-model-changed:
-	$(MAKE) -f $(MODEL_DIR)Makefile model MODEL_BUILD=$(MODEL_BUILD)/changed \
-	  MODEL_SETTINGS="$(MODEL_CHANGES) $(MODEL_SETTINGS)"
+model-original:
+	$(MAKE) -f $(MODEL_DIR)Makefile model MODEL_BUILD=$(MODEL_BUILD)/original \
+	  MODEL_SETTINGS="$(MODEL_ORIGINAL) $(MODEL_SETTINGS)"
 
 $(MODEL_BUILD):
 	mkdir -p $@

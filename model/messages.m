@@ -18,10 +18,10 @@ const
   HOLD_SPAN : 3;
   POSTED : 0;
 
-  -- proposed protocol changes, off by default
-  KEEP_EARLY_FAIL : false;
-  BIND_ENDS_FREEZE : false;
-  MARK_FOLLOWS_NUMBERS : false;
+  -- rules that an earlier specification lacked; false gives back its holes
+  KEEP_EARLY_FAIL : true;
+  BIND_ENDS_FREEZE : true;
+  MARK_FOLLOWS_NUMBERS : true;
 
 type
   stream_t : scalarset(NUM_STREAMS);

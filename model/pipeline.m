@@ -40,8 +40,8 @@ const
   -- room in a grant FIFO counted only over picks of its own kind
   ROOM_BY_KIND : false;
 
-  -- proposed pipeline change, off by default
-  DISCARD_AHEAD : false;
+  -- N discarded while H waits; false gives back the earlier rule
+  DISCARD_AHEAD : true;
 
   FIFO : NUM_STREAMS * NUM_CLASSES;
   NUM_QUEUES : NUM_STREAMS * NUM_CLASSES + 1;
