@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it and
 read only the requirements and the plan. Each finding below came with a failing
 case worked through the plan. A second review of the plan added the cases R-1 to
-R-6. The last column names the test or run that covers each finding, and its
-state.
+R-6, and the protocol models found M-1 to M-4. The last column names the test or
+run that covers each finding, and its state.
 
 First review
 ------------
@@ -69,14 +69,16 @@ First review
      - high
      - Spine of about 120 um (70% of the tracks); outline re-derived.
      - top-level global route with layer use across the cut at the northern
-       partitions' top edge
+       partitions' top edge: 73.6% on M3 and 74.3% on M5 on the first full
+       pass, and detailed routing with no violations
    * - DR-8
      - The north strip was too thin for the east-west fan-out and the western
        crossover.
      - high
      - Strip of about 70 um; the western buses are reversed where they turn into
        the strip.
-     - the same global route, horizontal use at both spine edges in the strip
+     - the same global route, horizontal use at both spine edges in the strip:
+       47.0% and 39.9% on M2, 59.0% and 55.3% on M4
    * - DR-9
      - A verified trusted posted TLP passes an older untrusted posted TLP of its
        stream.
@@ -88,7 +90,10 @@ First review
        ones by about 50 ps.
      - medium
      - Budgets from the worst measured placed context with a clock-arrival term.
-     - flat timing over all four instances, per context
+       Where no single budget fits every context (egress data and headers,
+       ingress data, reset), the budget stays where the partition meets it.
+     - flat timing over all four instances and its budget report, per context;
+       open: six port groups stay over budget in a northern context
    * - DR-11
      - Verdicts for a non-RUN stream flood a 64-entry log in about 90 cycles.
      - medium
@@ -166,3 +171,48 @@ Second review
      - RUN entry refused only while trusted TLPs are held, purged or arriving;
        separate busy bits.
      - bench ``run_entry``
+
+Protocol models
+---------------
+
+The Murphi models of the release and purge protocol found these cases as
+counterexamples in the plan as it stood after both reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - Stream 0x21 is bound outside RUN, a fail for 1 comes and is only
+       counted, the stream enters RUN, TLP 1 arrives trusted and a pass for 2
+       releases it.
+     - high
+     - A fail ahead of the numbers is kept until they reach it. A stream that
+       enters RUN with one kept fails at once, and the failure is logged.
+     - message model; bench ``run_entry``
+   * - M-2
+     - A stream fails, is unbound and is bound again with its state left at RUN.
+       It stays frozen with limits of 0 and discards its new trusted TLPs.
+     - high
+     - A binding ends the freeze unless the same write leaves RUN.
+     - message model; bench ``rebind``
+   * - M-3
+     - While a stream is failed or outside RUN its numbers run half the range
+       past its mark. RUN entry keeps the mark, which now looks ahead, and the
+       next trusted TLPs leave unverified.
+     - high
+     - Outside RUN and while failed, each mark follows the numbers of its class.
+     - message model; bench ``run_entry`` with ``+wrap``, by hand only, since it
+       needs 32,768 TLPs
+   * - M-4
+     - A verified head waits for room in the release queue with egress held, and
+       the discard behind it cannot be granted, so the purge waits for egress.
+     - medium
+     - A queue requests the discard of its next descriptor ahead of a head that
+       waits. Two or more descriptors to leave ahead of a discard still hold it.
+     - pipeline model; bench ``purge``

@@ -199,18 +199,34 @@ Verdicts
 
 Each stream and class has a verified mark. A pass moves it forward to
 ``vd<p>_seq`` and never back. A pass may come before the TLPs that it covers.
+While the stream is not in RUN, or its failed flag is set, each TLP that takes a
+number also moves the mark of its class up to that number if the mark is behind
+it. The mark therefore never falls half the number range behind the numbers,
+where it would look ahead of them.
 
 A fail on a bound stream in RUN whose failed flag is clear sets the flag, logs
 the failure and freezes the stream: each class keeps its current mark as the
 stream's release limit. A frozen stream is purged. Each of its held trusted TLPs
 above the limit of its class is discarded, and those at or below it still leave.
-Discards do not wait for ``eg<p>_ready``. Passes that arrive while the stream is
-frozen move only the mark, never the limit, so they release nothing until the
-stream enters RUN again.
+A discard does not wait for ``eg<p>_ready`` unless two or more TLPs of its stream
+and class that are to leave are held ahead of it. Passes that arrive while the
+stream is frozen move only the mark, never the limit, so they release nothing
+until the stream enters RUN again.
 
 A pass for a bound stream not in RUN moves the mark. A fail for a stream that is
-not in RUN, or whose failed flag is already set, is only counted. A verdict whose
-``sid`` matches no bound stream is counted per port.
+not in RUN, or whose failed flag is already set, is counted and has no other
+effect at once. A verdict whose ``sid`` matches no bound stream is counted per
+port.
+
+A fail whose ``vd<p>_seq`` is ahead of the last number assigned in its stream and
+class speaks for TLPs that have not arrived yet. It is kept, in any state of the
+stream, until a TLP of that class takes its number, and of several such fails the
+one furthest ahead is kept. A stream that enters RUN while it keeps a fail fails
+at once (see Entering RUN), because those TLPs would otherwise arrive trusted and
+leave on a later pass. For example, after stream 0x21 is bound in
+CONFIG_LOCKED (write 0x321), a fail for number 1 is counted and kept. The write
+0x521 then fails the stream as it enters RUN, the TLP numbered 1 is discarded at
+ingress when it comes with ``t`` set, and a pass for number 2 releases nothing.
 
 Timing of a verdict
    A verdict takes effect for the TLPs of its stream from the third cycle after
@@ -246,7 +262,9 @@ Binding
    A write that sets the bound bit, clears it, or changes the stream ID of a bound
    entry. It is refused while any TLP of the stream is held or arriving. When it
    is accepted, the numbers of all three classes restart (the next TLP of each
-   class takes 1), the marks and limits become 0 and the failed flag clears.
+   class takes 1), the marks and limits become 0, kept fails are dropped, the
+   failed flag clears and the stream is no longer frozen. A write that also leaves
+   RUN leaves the stream frozen, with limits of 0.
    Software must bind a stream only while its traffic is stopped, its outstanding
    verdicts have drained and the IDE engine's three sub-stream counts have been
    reset to zero, also after a core reset. The gate cannot see the engine's counts,
@@ -260,7 +278,12 @@ Entering RUN
    no longer frozen, and the mark of each class becomes whichever is ahead of the
    mark and the last number assigned. Verdicts for the untrusted TLPs numbered
    before RUN therefore release nothing new, and a pass that arrived early for TLPs
-   still waiting in the host bridge is kept.
+   still waiting in the host bridge is kept. If the stream keeps a fail (see
+   Verdicts), it fails at once instead: the failed flag is set, the stream is
+   frozen with the marks just loaded as its limits, and the failure is logged
+   with code 1 and the kept fail's mark, that of the lowest class when several
+   classes keep one. A write that binds the stream and enters RUN at once has no
+   kept fail.
 
 Leaving RUN
    A write that changes the state from RUN to another state. It is always

@@ -203,12 +203,25 @@ winner that loses at level 2 stays in its register until it is granted, because
 dropping it lets a fixed pattern of requests starve one group. It is dropped, and
 its count lowered, only when its grant queue is full and its group has a request
 of the other kind, so that a release held by egress back-pressure never blocks a
-discard. An append and a pop that meet on a one-entry queue are bypassed, so the
-new descriptor lands in the head or next register and is never lost.
+discard. For a release winner a discard request of its own queue counts too,
+which lets that queue discard its next descriptor ahead of the head (below).
+An append and a pop that meet on a one-entry queue are bypassed, so the new
+descriptor lands in the head or next register and is never lost.
+
+A head that cannot leave yet, because it waits for the order rules or for room
+in the release queue, would hold up a purge behind it. So a queue with no pick in
+flight whose next descriptor is eligible for discard requests that discard ahead
+of the head. The pick is counted as 3, which stops every other request of the
+queue until it is granted or dropped, and its grant pops the next descriptor and
+leaves the head in place. The grant register then takes its fields from the next
+register. A purge still waits for egress behind two or more descriptors of one
+queue that are to leave, since only the next one is looked at.
 
 Granted TLPs go into a four-entry release queue or discard queue by their kind.
 Requests of a kind are made, and granted, only while its queue holds two or
-fewer, which leaves room for the picks in flight. The read engine takes one TLP at a time and issues one
+fewer. The two places left are for the grant in the grant register and the winner
+that level 2 takes in the same cycle, counted whatever their kind, since a group
+winner blocked for room never reaches level 2. The read engine takes one TLP at a time and issues one
 beat a cycle while the seven-entry egress buffer has credit: the header and the first
 payload entry in the first cycle, because the head's first entry is held in
 flip-flops, and then each next entry from the link array. The discard engine frees
@@ -242,6 +255,27 @@ A fail on a stream outside RUN, or one already failed, and a verdict for an
 unbound stream ID are only counted (DR-11). The verdict input has no ready, so
 the tracker takes one verdict every cycle.
 
+A fail may also come before the TLPs that it speaks for, while they wait in the
+host bridge. Every fail is therefore noted, and a cycle later, off the verdict's
+path, it is compared with the last number of its stream and class. One that is
+ahead is kept as that class's pending fail unless the one kept already is further
+ahead. It is dropped when the numbers reach its mark, or when the stream is
+bound. An equal compare finds the first, since the numbers take every value in
+turn. A stream
+that enters RUN with a fail pending fails at once. Without this, the stream would
+enter RUN, the TLP that the fail spoke for would arrive trusted, and a later pass
+would release it.
+
+Outside RUN and while the stream is failed, each live mark that is behind the
+last number of its class moves up to it. Otherwise the numbers could run half the
+range past a mark that no pass moves, after which the mark looks ahead of them,
+and entering RUN would keep it and release the next TLPs unverified. The compare
+is registered, to keep it off the path into the marks, and the mark then takes the
+last number as it stands a cycle later, which can only be further on. A pass, a
+binding or a reset in the compare's cycle cancels that step, so a mark never
+moves back. While the stream is frozen only the live mark follows, and the limit
+holds.
+
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -256,7 +290,13 @@ mark and the last number assigned. Loading the last number alone would move the
 mark back when the engine had already passed TLPs still waiting in the host
 bridge, and those TLPs would then be held for ever. Loading the live mark alone
 would let verdicts for untrusted TLPs numbered before RUN release new trusted
-ones (DR-3). Entering RUN is refused only while trusted TLPs of the stream are
+ones (DR-3). A stream that enters RUN with a fail pending takes its failed flag
+and its freeze in the same commit, and the marks that the entry loads a cycle
+later become its limits. The failure is logged with the pending fail's mark.
+Binding clears the pending fails, the failed flag and the freeze, unless the same
+write leaves RUN. A stream failed and then bound again, with its lock state left
+at RUN, would otherwise stay frozen with limits of 0 and discard every trusted
+TLP. Entering RUN is refused only while trusted TLPs of the stream are
 held, purged or arriving, because untrusted TLPs keep their own trust flag and
 FIFO order; a stream with steady untrusted traffic, a TLP every 3.4 cycles,
 always has one held. Binding is refused while any TLP of the stream is held
@@ -419,7 +459,7 @@ Budgets
    * - register port
      - 2.0 ns input and output, against ``reg_clk``
    * - partition ports
-     - 450 ps input and output, against the mean clock arrival
+     - 450 ps input and output, against the mean clock arrival, except as below
    * - setup and hold uncertainty
      - 25 ps and 8 ps, every clock
    * - OCV
@@ -436,39 +476,138 @@ so the partition needs little of the period and the top gets the rest for its
 wire from the station. The budget is the same for every instance, and it is set
 by the worst of the four placed contexts as measured (DR-10): the northern
 partitions, whose buses run from their edge stations along the strip and down
-the spine, are longer than the southern ones. The budget also carries the spread
-of clock arrival between the partitions' port registers and the stations.
+the spine, are longer than the southern ones. Every budget counts from the mean
+clock arrival at that partition's own registers, so it also carries the spread of
+clock arrival between the partitions and the stations.
+
+The flat timing of both routed levels measures, for each partition port, the
+time that the path outside takes in each of the four contexts. A group's budget
+is the worst context rounded up to 10 ps wherever a budget of that size still
+leaves the partition the time that its own path takes in every context. On the
+first routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Budget
+     - Worst context as measured
+   * - ``eg_valid``
+     - 510 ps
+     - 509 ps, ``u_port0``
+   * - ``ig_ready``
+     - 460 ps
+     - 452 ps, ``u_port3``
+   * - ``eg_sid``
+     - 450 ps
+     - 449 ps, ``u_port3``
+   * - ``eg_sop``, ``eg_eop``, ``eg_t``, ``eg_hdr``, ``eg_data``
+     - 380 ps
+     - 464 ps (``eg_data``, ``u_port3``)
+   * - ``scan_in``
+     - 310 ps
+     - 304 ps, ``u_port0``
+   * - ``scan_out``
+     - 370 ps
+     - 362 ps, ``u_port0``
+   * - ``rst_n``
+     - 150 ps
+     - 195 ps, ``u_port0``
+
+For the egress data and headers, the ingress data and the reset no single budget
+fits every context, because the northern contexts take more outside than the
+partition can give up inside. Those budgets stay where the partition meets them,
+and flat timing, not the budget, judges the northern contexts. Moving
+the northern partitions' egress and ingress stations nearer their pins would let
+one budget hold.
 
 Verification
 ------------
 
 The release and purge protocol is model-checked in Murphi: one model of the
 messages and one of the scheduler's pipeline with its tables, both at the
-smallest size at which requests collide. ``make model`` runs them as the
-specification stands, and ``make model-changed`` with the proposed changes
-switched on. As it stands three of the five runs fail, and all five pass with
-the changes:
+smallest size at which requests collide. ``make model`` runs the five runs as the
+specification stands, and all five pass.
 
-* An early fail outside RUN is lost. A fail for a bound stream outside RUN,
-  ahead of the TLP that it speaks for, is only counted, so once the stream enters
-  RUN that TLP arrives trusted and leaves on a later pass. Proposed: keep such a
-  fail as pending, and fail the stream at once when it enters RUN.
-* Binding does not end a freeze. A stream failed, unbound and bound again stays
-  frozen, and its trusted TLPs are discarded with no cause, or, half the range of
-  numbers later, released with no pass. Proposed: a binding also clears the
-  freeze.
-* The mark can fall half the range behind the numbers while the stream is failed
-  or outside RUN, and then looks ahead of them. Proposed: outside RUN, or while
-  failed, each numbered TLP moves its class's mark up to its number.
-* Egress back-pressure can hold up a purge in the pipeline, because a queue whose
-  head is a verified TLP waiting for room cannot pop the discard behind it.
-  Proposed: a queue may request a discard for its next descriptor while its head
-  waits.
+.. list-table::
+   :header-rows: 1
 
-The pipeline model also settles one reading of this plan: the grant queues'
-room counts every pick and grant in flight of either kind, since a grant pops
-the head by the head's own kind. These rules are open in the specification, the
-RTL and the bench until the changes are made there. The self-checking testbench is written
-from the interface document against a reference model. Its runs are listed in
-the testbench's own file, and the review table says which run covers each
-finding.
+   * - Run
+     - States
+     - Rules fired
+   * - messages, two streams
+     - 7,664,410
+     - 71,161,436
+   * - messages, two classes
+     - 3,866,334
+     - 31,191,013
+   * - pipeline, two streams
+     - 1,493,718
+     - 5,487,694
+   * - pipeline, two classes
+     - 1,737,740
+     - 5,745,100
+   * - pipeline, purge
+     - 1,267,252
+     - 4,497,618
+
+The models were first run against an earlier version of this plan, and they
+found four holes in it. Each is closed by a rule given above.
+``make model-original`` still runs the models with that version's rules, where
+both message runs release a trusted TLP without a pass and the purge run
+deadlocks. The bench has a directed case for each counterexample, and each case
+fails on the RTL with its rule taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hole
+     - Rule that closes it
+     - Bench case
+   * - A fail for a bound stream outside RUN, ahead of the TLP it speaks for, was
+       only counted, so after RUN entry that TLP arrived trusted and left on a
+       later pass.
+     - A fail ahead of the numbers is kept, and the stream fails as it enters
+       RUN (Verdicts).
+     - ``run_entry``: writes 0x321 and 0x521 around a fail for 1, then TLPs 1 and
+       2 with ``t`` set and a pass for 2. Two fails out of order follow, of which
+       the further one must fail the next entry, and a pass given before a later
+       entry must release its TLP at once.
+   * - A stream failed, unbound and bound again stayed frozen, and its trusted
+       TLPs were discarded with no cause.
+     - A binding ends the freeze (Configuration changes).
+     - ``rebind``: a failed stream is unbound and bound again with its state left
+       at RUN, and four new trusted TLPs leave on their passes.
+   * - While a stream was failed or outside RUN its numbers could run half the
+       range past its mark, which then looked ahead of them at RUN entry.
+     - Marks follow the numbers outside RUN and while failed (Verdicts).
+     - ``run_entry`` with ``+wrap``: 32,768 TLPs are numbered outside RUN, and the
+       next trusted one must wait for its pass.
+   * - A verified head waiting for room in the release queue held up the purge
+       of the discards behind it under egress back-pressure.
+     - A queue discards its next descriptor ahead of a head that waits (Release
+       pipeline).
+     - ``purge``: the egress is held, a verified TLP waits at the head of its
+       queue (a write on port 0, a completion on port 1) and its stream fails,
+       and the nine TLPs behind it must be purged before the egress takes beats
+       again.
+
+The case for the marks is not among the twelve runs that sign-off makes. The
+numbers are 16 bits wide, so it needs 32,768 TLPs, and the tagger takes at most
+one TLP every two cycles. The run with ``+wrap`` is 70,700 cycles long against
+5,300 without, while sign-off allows 40 s in Verilator for all twelve runs
+together and they already take about 30 s. It runs only by hand, and the mutant
+check never sees it, so a mutant that stops the marks following would survive.
+
+The pipeline model also settles one reading of this plan. The room in a grant
+queue counts every pick and grant in flight, of either kind (Release pipeline).
+Counted by kind instead (``ROOM_BY_KIND``), the purge run overflows the release
+queue.
+
+The purge run has four descriptors, so it never holds two descriptors of one
+queue that are to leave ahead of one to discard. A discard in that place still
+waits for the egress, as the interface document states (Verdicts).
+
+The self-checking testbench is written from the interface document against a
+reference model. Its runs are listed in the testbench's own file, and the review
+table says which run covers each finding.
