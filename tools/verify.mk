@@ -9,6 +9,11 @@ CELL_MODELS = $(VERIFY)/cells/asap7_cells.v
 FAKERAM_MODELS = $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
 SLOW_LIBS = $(foreach flavour,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_*.lib*))
 
+# Kit cells that the RTL instantiates: the clock gate, and the inverter and AO22
+# of the test-mode reset bypass
+REF_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz)
+
 # The fakeram models warn in every cycle that they are enabled with an unknown
 # write enable, which the shift does on purpose, so those lines stay in the log only.
 SIM_SUMMARY = grep -v '^warning: ce_in=' $(1) | tail -n 40
@@ -132,7 +137,7 @@ $(1)_$(2)_DIR = $(VERIFY)/$(1)/$(2)
 $$($(1)_$(2)_DIR)/in/ref.v: $$($(1)_SOURCES)
 	mkdir -p $$(@D)
 	$(GATESYN) ref --top $(1) --threads $(THREADS) --ignore-assertions \
-	  $$(foreach lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $$($(1)_MACRO_LIBS),--lib $$(lib)) \
+	  $$(foreach lib,$(REF_LIBS) $$($(1)_MACRO_LIBS),--lib $$(lib)) \
 	  $$(foreach box,$$($(1)_BLACKBOXES),--blackbox $$(box)) \
 	  $$(foreach port,$(4),--remove-port $$(port)) --findings $$@.findings -o $$@ $$($(1)_SOURCES) \
 	  > $$(@D)/ref.log 2>&1
