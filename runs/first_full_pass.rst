@@ -105,13 +105,27 @@ buffer), and they need better tests.
 Top, whole sign-off run
 -----------------------
 
-The run was made on the build in the table above.
+The run was made on the build in the table above, with the partition's views and
+GDS of that build:
 
 .. code-block:: text
 
    FAIL  structure    fail unread_input: 22 unread inputs: reg_addr[0], reg_addr[1], reg_wdata[12] and 19 more
    FAIL  crossings    fail unlisted/func: 79 crossings with no [[crossing]] entry (register bridge)
                       fail reset/rst_n: rst_n reaches u_port0.rst_n, which is no flip-flop, ...
+   FAIL  electrical   fail slew/func/SS: 4 pins over; worst rebuffer7873/A 0.3529 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.00824 ns, scan_in[35] to u_bridge.reg_rdata_q[18]/SI
+
+Size, design, placement, equivalence, grid, the RTL match, macros, parasitics,
+power, static drop, routing, LVS, corners, clocks, SDC, constrained and
+exceptions passed, and so did the bench, coverage and the bench on the final
+netlist. DRC was stopped after 223 of its 658 windows, two hours into the run, to
+free the machine; those windows hold about 270,000 markers, most of them via
+rules (V5.M6.AUX.2 149,196, V4.M5.AUX.2 36,862, V2.M3.AUX.2 18,357, V7.M8.AUX.2
+15,339), then LIG.S.4-5 (17,064) and metal spacing on M4 and M5 (M4.S.5 8,188,
+M5.S.5 5,604). The partition's own DRC passed, so these come from the top's
+routing and grid, and they are not yet traced to their cause. The mutant check
+did not run.
 
 The unread inputs are the byte bits of the word-aligned address and the write
 data above bit 11, which no register field holds; they are now allowed with that
@@ -121,7 +135,13 @@ qualified data. Scan port 35 was timed by ``clk``, although chain 35 is made of
 ``reg_clk`` flip-flops; it is now timed by ``reg_clk``. ``rst_n`` reached the
 partitions' reset pins through the test-mode bypass, because synthesis had folded
 the bypass into a gate with a consensus term that ``test_mode`` = 0 cannot cut; the
-bypass is now an inverter and an AO22 of the kit.
+bypass is now an inverter and an AO22 of the kit. The four pins over the slew
+limit are on long nets that no repair after global routing looked at. Repairing
+them on the routed database (resizing within the footprint and padding hold in
+one pass) left 1,060 router violations after eight rounds, and repairing them on
+the global routes with 15% of each limit in hand added 4,440 buffers and cost
+the north-edge inputs 57 ps of setup (routed -45.9 ps). Neither was kept, and
+the slew misses stay listed.
 
 Flat timing
 -----------
@@ -178,3 +198,44 @@ came out as expected. With one flip-flop's scan input tied low in a copy of the
 top's netlist, the trace reported chain 33 broken and the shift failed on chain
 33. The equivalence checker proved the top's routed netlist, with the partitions
 as boxes at their pins and ``scan_en`` held at 0, equal to the RTL.
+
+RTL freeze
+----------
+
+The runs above called for two RTL changes: the reset bypass built from kit gates
+(594037f) and the four protocol rules in the verdict tracker and the release
+scheduler (89b7483). The RTL is frozen at 89b7483. Coverage, measured on it in
+CI, is part of the checks from here on. The partition's outline stays at 198.0 x
+264.1 um and the top's at 520.4 x 612.4 um, as the plan derives them from the
+partition's measured area at 63% utilization.
+
+CI build at the RTL freeze
+--------------------------
+
+A clean checkout of the frozen RTL, built by ``make ci`` at eight threads
+(partition 90,518 cells at synthesis, against 86,390 before the model's rules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed, repaired
+     - Routed setup (slow)
+     - Routed hold (fast)
+     - Router violations
+   * - ``tog_port``
+     - -13.1 ps
+     - +2.1 ps
+     - +2.1 ps
+     - 0
+   * - ``andover_tog``
+     - +36.6 ps
+     - -14.5 ps, one north-edge input
+     - +2.0 ps
+     - 1 (M6 spacing at ``u_port0``'s west edge)
+
+The partition placed at 64.6% utilization with 6.1% SLVT cells. The top's hold
+ECO added 3,865 hold cells and routed 6,715 nets again, and left one spacing
+violation. The scan shift passed through all 36 chains (138,923 flip-flops), the
+four-state reset check passed, and the partition's synthesized and routed
+netlists and the top's routed netlist were proved equal to the RTL.

@@ -80,3 +80,30 @@ corners. Area is the level's outline.
      - 38 over the reserve
      - 0
      - 520.4 x 612.4
+   * - ``first_full_pass``, partition
+     - ``tog_port``
+     - detailed route, GDS, views, whole sign-off run
+     - +30.7 (flow); sign-off on the earlier layout +4.0
+     - 0
+     - +5.1 (flow); sign-off on the earlier layout -23.8
+     - 0
+     - 0
+     - 198.0 x 264.1
+   * - ``first_full_pass``, top
+     - ``andover_tog``
+     - detailed route, hold ECO, GDS, whole sign-off run
+     - +11.3 (flow); sign-off -8.2 on scan input 35
+     - 0
+     - +2.5
+     - 49 over the reserve
+     - 0
+     - 520.4 x 612.4
+   * - ``first_full_pass``, flat
+     - both
+     - flat timing of the routed levels
+     - -91.0
+     - -48.3
+     - -8.9 (shift)
+     - not judged
+     - not judged
+     - 520.4 x 612.4

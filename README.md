@@ -16,25 +16,32 @@ sign-off is listed in `signoff/pending`. The first whole sign-off runs of both
 levels and the flat timing of the two together are in
 `runs/first_full_pass.rst`.
 
+## RTL freeze
+
+The RTL is frozen at commit 89b7483, which brings the verdict tracker and the
+release scheduler in line with the protocol models, on top of the kit-gate reset
+bypass of 594037f. From here on the RTL changes only for a reason that a report,
+a review finding or a failing test gives, and coverage is measured in CI.
+
 ## Targets and results
 
 Figures name the run that gave them (records in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, partition, slow corner, 5% OCV | 740.7 ps | placed +27.8 ps; routed setup +30.7 ps, hold +5.1 ps (flow's extracted timing) | `runs/first_full_pass.rst` |
-| core clock, top | 740.7 ps | placed +46.0 ps; routed setup +11.3 ps, hold +2.5 ps (flow's extracted timing) | `runs/first_full_pass.rst` |
-| core clock, both levels flat | 740.7 ps | -91.0 ps on the reset pin through the test bypass (since rebuilt from kit gates), -14.5 ps inside a northern partition; hold -8.9 ps in shift | `runs/first_full_pass.rst`, flat timing |
+| core clock, partition, slow corner, 5% OCV | 740.7 ps | placed -13.1 ps; routed setup +2.1 ps, hold +2.1 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
+| core clock, top | 740.7 ps | placed +36.6 ps; routed setup -14.5 ps on one north-edge input, hold +2.0 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
+| core clock, both levels flat | 740.7 ps | -91.0 ps on the reset pin through the test bypass (since rebuilt from kit gates), -14.5 ps inside a northern partition; hold -8.9 ps in shift | first full pass, flat timing |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
-| partition utilization | 63% | 63.3% placed, 66.7% routed | partition placement check, sign-off placement check |
+| partition utilization | 63% | 64.6% placed (90,518 cells at synthesis) | partition placement check, CI build |
 | channels between partitions | at most 12 um | 11.84 um | top placement check |
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
-| SLVT share of cells | at most 25% | 4.3% (partition) | partition placement check |
-| static IR drop | 3% in all (2% top, 1% partition) | top passes sign-off's drop check; partition not yet measured by sign-off | `runs/first_full_pass.rst` |
-| scan | every flip-flop on a chain | 36 chains, 137,015 flip-flops, shift passes on the routed netlists | scan shift simulation |
-| RTL coverage | 90% of lines and branches | 98.98% and 97.48% | sign-off coverage check |
-| testbench mutants | 85% of 30, 70% of 20 in control | top draw: 93% and 95%; partition draw: 83.3% (25 of 30, a miss) | sign-off mutant checks |
+| SLVT share of cells | at most 25% | 6.1% (partition, placed) | partition placement check, CI build |
+| static IR drop | 3% in all (2% top, 1% partition) | top passes sign-off's drop check; the partition's was not measured (the run stopped on a naming fault, since fixed) | first full pass |
+| scan | every flip-flop on a chain | 36 chains, 138,923 flip-flops, shift passes on the routed netlists | scan shift simulation, CI build |
+| RTL coverage | 90% of lines and branches | 98.98% and 97.48% | sign-off coverage check, first full pass |
+| testbench mutants | 85% of 30, 70% of 20 in control | top draw: 93% (28 of 30) and 95% (19 of 20); partition draw: 83.3% (25 of 30, a miss) | sign-off mutant checks |
 
 ## Documents
 
