@@ -52,7 +52,10 @@ verify: scan-sim-tog_port scan-sim-andover_tog xcheck eqcheck-tog_port eqcheck-s
 
 # Sign-off's layout and timing checks on each routed level. A miss that
 # signoff/pending lists leaves the verdict open, and any other fails the run.
-GATE_CHECKS = placement,macros,grid,routing,slack,sdc,constrained
+# The constraint checks (sdc, constrained, exceptions) run in early, on the
+# placed levels with the same constraints, since each takes over half an hour
+# on a routed level.
+GATE_CHECKS = placement,macros,grid,routing,slack
 gates: flow
 	for config in $(LEVEL_CONFIGS); do \
 	  name=$$(basename $$config .toml); \
