@@ -239,3 +239,25 @@ ECO added 3,865 hold cells and routed 6,715 nets again, and left one spacing
 violation. The scan shift passed through all 36 chains (138,923 flip-flops), the
 four-state reset check passed, and the partition's synthesized and routed
 netlists and the top's routed netlist were proved equal to the RTL.
+
+Sign-off's layout and timing checks on that build (``make gates``):
+
+.. code-block:: text
+
+   tog_port     PASS placement, grid, macros, slack (36 of 36), routing (6 of 6)
+   andover_tog  PASS placement, grid, macros
+                FAIL slack    setup/func/SS: -0.014412 ns, ig2_data[462] to u_edge_ig2.main_n_q[462]; 1 of 44063 endpoints
+                FAIL routing  rules/Metal_Spacing/M6: 1, inst:u_port0 and net30585 at 200.212 494.800 um
+
+Both top misses are listed in ``signoff/pending``. The constraint checks (sdc,
+constrained) took over half an hour a level on the routed layouts and were
+stopped; CI leaves them to the early run on the placed levels, which passed them
+at both levels. ``make ci`` took about 100 minutes on a machine shared with other
+runs, not the 30 that were asked for: mutants, the two levels' flows and the
+gates take most of it.
+
+Flat timing of the same build: setup +5.4 ps at the slow corner (the reset pin now
+stops at the kit AO22's bypass input, +207.8 ps), hold -6.1 ps at the fast corner
+in ``func`` (-93.8 ps in all) and -4.1 ps in shift, inside the partitions. Three
+port groups stay over budget in a northern context: ``eg_data`` 449 ps and
+``eg_hdr`` 432 ps against 380 ps, and ``scan_in`` 336 ps against 310 ps.

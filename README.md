@@ -31,7 +31,7 @@ Figures name the run that gave them (records in `runs/`).
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 740.7 ps | placed -13.1 ps; routed setup +2.1 ps, hold +2.1 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
 | core clock, top | 740.7 ps | placed +36.6 ps; routed setup -14.5 ps on one north-edge input, hold +2.0 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
-| core clock, both levels flat | 740.7 ps | -91.0 ps on the reset pin through the test bypass (since rebuilt from kit gates), -14.5 ps inside a northern partition; hold -8.9 ps in shift | first full pass, flat timing |
+| core clock, both levels flat | 740.7 ps | setup +5.4 ps; hold -6.1 ps (func) and -4.1 ps (shift) inside the partitions, a miss | flat timing, CI build at the RTL freeze |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
 | partition utilization | 63% | 64.6% placed (90,518 cells at synthesis) | partition placement check, CI build |
