@@ -12,7 +12,8 @@ placed four times.
 ![routed top](runs/pictures/andover_tog_routed.png)
 
 The design is not signed off. Its state is in `runs/`, and every open item of
-sign-off is listed in `signoff/pending`. The first whole sign-off runs of both
+sign-off is listed in `signoff/pending`; the misses of the project's own
+checks stand in the table below. The first whole sign-off runs of both
 levels and the flat timing of the two together are in
 `runs/first_full_pass.rst`.
 
@@ -32,6 +33,7 @@ Figures name the run that gave them (records in `runs/`).
 | core clock, partition, slow corner, 5% OCV | 740.7 ps | placed -13.1 ps; routed setup +2.1 ps, hold +2.1 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
 | core clock, top | 740.7 ps | placed +36.6 ps; routed setup -14.5 ps on one north-edge input, hold +2.0 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
 | core clock, both levels flat | 740.7 ps | setup +5.4 ps; hold -6.1 ps (func) and -4.1 ps (shift) inside the partitions, a miss | flat timing, CI build at the RTL freeze |
+| partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 449 ps and eg_hdr 432 ps against 380 ps, scan_in 336 ps against 310 ps in a northern context, a miss | flat timing's budget report, CI build at the RTL freeze |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
 | partition utilization | 63% | 64.6% placed (90,518 cells at synthesis) | partition placement check, CI build |
