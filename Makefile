@@ -4,6 +4,15 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
 
+# A fresh checkout dates every file anew. Sources whose content the build has
+# seen before get their earlier dates back, so that a stage is redone only when
+# the content of its inputs changed.
+SOURCE_PATHS = Makefile constraints designs flow model rtl scripts signoff tb tests tools
+ifneq ($(MAKELEVEL),0)
+else
+$(info $(shell python3 scripts/keep_dates.py $(BUILD)/.source_dates.json $(SOURCE_PATHS)))
+endif
+
 include tools/tools.mk
 include tools/top.mk
 include tools/verify.mk
@@ -62,7 +71,20 @@ gates: flow
 	  $(SIGNOFF) run $$config --only $(GATE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/gates_$$name || exit 1; \
 	done
 
-ci: bench coverage mutants flow checks early verify gates flat-timing
+# CI runs the simulations (testbench, coverage, mutants) beside the layout
+# chain, each with half the threads, and prints the simulations' log at the end.
+.PHONY: ci-simulation ci-layout
+ci-simulation: bench coverage mutants
+ci-layout: flow checks early verify gates flat-timing
+CI_HALF = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+ci:
+	mkdir -p $(BUILD)
+	$(MAKE) ci-simulation THREADS=$(CI_HALF) > $(BUILD)/ci-simulation.log 2>&1 & simulation=$$!; \
+	$(MAKE) ci-layout THREADS=$(CI_HALF); layout=$$?; \
+	wait $$simulation; simulation_status=$$?; \
+	echo "=== simulations (testbench, coverage, mutants)"; cat $(BUILD)/ci-simulation.log; \
+	echo "=== layout chain exit $$layout, simulations exit $$simulation_status"; \
+	test $$layout -eq 0 && test $$simulation_status -eq 0
 
 clean:
 	rm -rf $(BUILD)/*
