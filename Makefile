@@ -71,16 +71,18 @@ gates: flow
 	  $(SIGNOFF) run $$config --only $(GATE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/gates_$$name || exit 1; \
 	done
 
-# CI runs the simulations (testbench, coverage, mutants) beside the layout
-# chain, each with half the threads, and prints the simulations' log at the end.
+# CI runs the simulations (testbench, coverage, mutants) on SIMULATION_THREADS
+# beside the layout chain, which keeps THREADS, since the layout repeats exactly
+# only at the thread count that its results were taken at. The simulations' log
+# is printed at the end.
 .PHONY: ci-simulation ci-layout
+SIMULATION_THREADS ?= 4
 ci-simulation: bench coverage mutants
 ci-layout: flow checks early verify gates flat-timing
-CI_HALF = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) ci-simulation THREADS=$(CI_HALF) > $(BUILD)/ci-simulation.log 2>&1 & simulation=$$!; \
-	$(MAKE) ci-layout THREADS=$(CI_HALF); layout=$$?; \
+	$(MAKE) ci-simulation THREADS=$(SIMULATION_THREADS) > $(BUILD)/ci-simulation.log 2>&1 & simulation=$$!; \
+	$(MAKE) ci-layout; layout=$$?; \
 	wait $$simulation; simulation_status=$$?; \
 	echo "=== simulations (testbench, coverage, mutants)"; cat $(BUILD)/ci-simulation.log; \
 	echo "=== layout chain exit $$layout, simulations exit $$simulation_status"; \
