@@ -107,3 +107,21 @@ corners. Area is the level's outline.
      - not judged
      - not judged
      - 520.4 x 612.4
+   * - ``top_grid``, top
+     - ``andover_tog``
+     - CI build at e236247: new grid, detailed route, hold ECO, GDS
+     - +10.3 (flow)
+     - 0
+     - +2.3
+     - not judged
+     - 0
+     - 520.4 x 612.4
+   * - ``top_grid``, flat
+     - both
+     - flat timing of the routed levels
+     - +7.8
+     - 0
+     - -6.3 (shift)
+     - not judged
+     - not judged
+     - 520.4 x 612.4

@@ -15,7 +15,8 @@ The design is not signed off. Its state is in `runs/`, and every open item of
 sign-off is listed in `signoff/pending`; the misses of the project's own
 checks stand in the table below. The first whole sign-off runs of both
 levels and the flat timing of the two together are in
-`runs/first_full_pass.rst`.
+`runs/first_full_pass.rst`, and the top's grid, rebuilt for the DRC deck, in
+`runs/top_grid.rst`.
 
 ## RTL freeze
 
@@ -31,9 +32,9 @@ Figures name the run that gave them (records in `runs/`).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 740.7 ps | placed -13.1 ps; routed setup +2.1 ps, hold +2.1 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
-| core clock, top | 740.7 ps | placed +36.6 ps; routed setup -14.5 ps on one north-edge input, hold +2.0 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
-| core clock, both levels flat | 740.7 ps | setup +5.4 ps; hold -6.1 ps (func) and -4.1 ps (shift) inside the partitions, a miss | flat timing, CI build at the RTL freeze |
-| partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 449 ps and eg_hdr 432 ps against 380 ps, scan_in 336 ps against 310 ps in a northern context, a miss | flat timing's budget report, CI build at the RTL freeze |
+| core clock, top | 740.7 ps | routed setup +10.3 ps, hold +2.3 ps (flow's extracted timing); sign-off slack passes at every corner in both modes | CI build at e236247, `runs/top_grid.rst`; top's whole sign-off run |
+| core clock, both levels flat | 740.7 ps | setup +7.8 ps; hold -3.9 ps (func) and -6.3 ps (shift) inside the partitions, a miss | flat timing, CI build at e236247 |
+| partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 505.5 ps, eg_hdr 468.9 ps and eg_t 415.7 ps against 380 ps outside u_port3, ig_ready 476.3 ps against 460 ps outside u_port0, a miss | flat timing's budget report, CI build at e236247 |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
 | partition utilization | 63% | 64.6% placed (90,518 cells at synthesis) | partition placement check, CI build |
@@ -43,7 +44,7 @@ Figures name the run that gave them (records in `runs/`).
 | static IR drop | 3% in all (2% top, 1% partition) | top passes sign-off's drop check; the partition's was not measured (the run stopped on a naming fault, since fixed) | first full pass |
 | scan | every flip-flop on a chain | 36 chains, 138,923 flip-flops, shift passes on the routed netlists | scan shift simulation, CI build |
 | RTL coverage | 90% of lines and branches | 98.98% and 97.48% | sign-off coverage check, first full pass |
-| testbench mutants | 85% of 30, 70% of 20 in control | top draw: 93% (28 of 30) and 95% (19 of 20); partition draw: 83.3% (25 of 30, a miss) | sign-off mutant checks |
+| testbench mutants | 85% of 30, 70% of 20 in control | top draw: 93% (28 of 30) and 95% (19 of 20); partition draw on the frozen RTL: 80% (24 of 30, a miss) and 70% (14 of 20, at the bar) | sign-off mutant checks |
 
 ## Documents
 
