@@ -1867,6 +1867,33 @@ module andover_tb;
       wait_left(reads[i], 200);
   endtask
 
+  // Twenty-four completions of the stream at entry e are held with the egress held, passed and
+  // frozen under that pass by a fail in the next cycle. They must all leave through a slow
+  // egress, each moving up to the next register while the head waits for room in the release
+  // grants.
+  task automatic covered_drain(int p, int e);
+    tog_tlp held [$];
+    logic [7:0] sid;
+    longint presented;
+    sid = sid_of(p, 6);
+    settle(p, 3000);
+    bind_stream(p, e, sid, RUN);
+    ready_percent[p] = 0;
+    for (int k = 0; k < 24; k++)
+      held.push_back(send(p, class_kind(COMPLETION, k % 3 == 0), 1, sid, 1'b1));
+    wait_stored(held[23]);
+    verdict_later(p, 1'b1, COMPLETION, sid, held[23].engine_seq);
+    verdict_now(p, 1'b0, POSTED, sid, 16'd0, presented);
+    cycles(20);
+    ready_percent[p] = 30;
+    foreach (held[i]) begin
+      wait_left(held[i], 400);
+      if (held[i].status != tog_tlp::DELIVERED && held[i].status != tog_tlp::LEAVING)
+        error($sformatf("port %0d: covered %s did not leave after its stream failed", p, held[i].describe()));
+    end
+    ready_percent[p] = 100;
+  endtask
+
   task automatic test_purge();
     tog_tlp posted [4][$];
     tog_tlp nonposted [4][$];
@@ -2043,6 +2070,7 @@ module andover_tb;
 
     purge_beside_releases();
     purge_behind_head();
+    covered_drain(0, 3);
     drain(3000);
     final_checks(1'b1);
   endtask
@@ -2177,6 +2205,66 @@ module andover_tb;
     wait_left(waiting, 200);
   endtask
 
+  // Kept fails on four entries of one port, for number 2 of posted, 3 of non-posted and 4 of
+  // completion TLPs, and on entry 1 for posted TLPs alone. Every entry fails as it enters RUN
+  // and logs the posted fail's mark. Entry 1 then numbers its posted TLPs 1 and 2 and must enter
+  // clean. The other entries are bound again, which drops their kept fails, and must enter clean
+  // too. On the way entry 4 is unbound as it leaves RUN, which freezes it, and a new stream ID on
+  // the unbound entry is no binding, so it stays frozen.
+  task automatic kept_fails(int p);
+    int entries [4] = '{1, 4, 6, 7};
+    logic [7:0] sid;
+    longint presented;
+    bit accepted;
+    int e;
+    foreach (entries[i])
+      bind_stream(p, entries[i], 8'h60 + 8'(entries[i]), LOCKED);
+    foreach (entries[i])
+      for (int c = 0; c < 3; c++)
+        if (entries[i] != 1 || c == 0)
+          verdict_later(p, 1'b0, 2'(c), 8'h60 + 8'(entries[i]), 16'd2 + 16'(c));
+    verdict_now(p, 1'b0, POSTED, 8'h61, 16'd2, presented);
+    cycles(tog_port_model::REFAIL_WINDOW);
+    foreach (entries[i]) begin
+      set_state(p, entries[i], RUN, 1'b0);
+      if (!model[p].st_failed[entries[i]])
+        error($sformatf("bench: entry %0d did not fail in the model as it entered RUN", entries[i]));
+      stream_check(p, entries[i]);
+    end
+
+    // entry 1: numbers 1 and 2 reach the fail
+    set_state(p, 1, LOCKED, 1'b0);
+    void'(send(p, tog_tlp::KIND_MWR, 1, 8'h61, 1'b1));
+    void'(send(p, tog_tlp::KIND_MSG, 1, 8'h61, 1'b1));
+    wait_sent(p, 200);
+    enter_expect(p, 1, 1'b0);
+
+    // entry 4: unbound while leaving RUN, then a new stream ID, then bound again
+    stream_write(p, 4, {LOCKED, 1'b0, 8'h64}, 1'b0, accepted);
+    stream_check(p, 4);
+    stream_write(p, 4, {LOCKED, 1'b0, 8'h74}, 1'b0, accepted);
+    stream_check(p, 4);
+    engine[p].reset_counts(8'h64);
+    stream_write(p, 4, {LOCKED, 1'b1, 8'h64}, 1'b0, accepted);
+
+    // entries 6 and 7: bound to a new stream ID as they leave RUN
+    for (e = 6; e < 8; e++) begin
+      sid = 8'h70 + 8'(e);
+      engine[p].reset_counts(sid);
+      stream_write(p, e, {LOCKED, 1'b1, sid}, 1'b0, accepted);
+    end
+    for (e = 4; e < 8; e++) begin
+      if (e == 5)
+        continue;
+      set_state(p, e, RUN, 1'b0);
+      if (model[p].st_failed[e])
+        error($sformatf("bench: entry %0d failed in the model as it entered RUN after a binding", e));
+      stream_check(p, e);
+    end
+    foreach (entries[i])
+      stream_write(p, entries[i], {UNLOCKED, 1'b0, 8'h00}, 1'b0, accepted);
+  endtask
+
   task automatic test_run_entry();
     tog_tlp early [$];
     tog_tlp trusted [$];
@@ -2190,6 +2278,7 @@ module andover_tb;
     sid_a = sid_of(0, 0);
     sid_b = sid_of(1, 0);
     sid_c = sid_of(2, 0);
+    kept_fails(0);
     bind_stream(0, e, sid_a, LOCKED);
     engine[0].set_policy(sid_a, 1'b1, 400, 400, 0);
     bind_stream(1, e, sid_b, LOCKED);
@@ -2508,6 +2597,70 @@ module andover_tb;
       error("port 1: the second A did not leave at once after untrusted traffic stopped");
   endtask
 
+  // untrusted TLPs that a port has stored since its last core reset
+  function automatic int untrusted_stored(int p);
+    int n;
+    n = 0;
+    foreach (model[p].all[i])
+      if (!model[p].all[i].trusted && !model[p].all[i].discard_in)
+        n++;
+    return n;
+  endfunction
+
+  // The untrusted FIFO counts its appends modulo 512. Untrusted writes of the stream at entry e
+  // bring the count to 480. With the egress held, 24 more of them, the untrusted write U at 504,
+  // the trusted write A and another 24 follow, so the occupied range runs across the wrap while
+  // A is verified, and A must still wait for U. The stream's posted numbers pass 512 on the way,
+  // so the reads and completions behind the held writes that come next carry a posted mark with
+  // bit 9 set. Twelve reads held and then passed together end the case, drained from the link
+  // store at the queue's full rate.
+  task automatic order_wrap_behind(int p, int e);
+    tog_tlp untrusted;
+    tog_tlp trusted;
+    tog_tlp last;
+    tog_tlp reads [$];
+    logic [7:0] sid;
+    longint presented;
+    int pad;
+    int flow;
+    sid = entry_sid(e);
+    bind_stream(p, e, sid, RUN);
+    pad = (480 - untrusted_stored(p) % 512 + 512) % 512;
+    for (int k = 0; k < pad; k++) begin
+      while (send_q[p].size() > 8)
+        @(posedge clk);
+      last = send(p, tog_tlp::KIND_MWR, 1, sid, 1'b0);
+    end
+    if (pad > 0)
+      wait_left(last, 2000);
+
+    ready_percent[p] = 0;
+    for (int k = 0; k < 24; k++)
+      void'(send(p, tog_tlp::KIND_MWR, 1, sid, 1'b0));
+    untrusted = send(p, tog_tlp::KIND_MWR, 1, sid, 1'b0);
+    trusted = send(p, tog_tlp::KIND_MWR, 1, sid, 1'b1);
+    for (int k = 0; k < 24; k++)
+      last = send(p, tog_tlp::KIND_MWR, 1, sid, 1'b0);
+    wait_stored(last);
+    verdict_now(p, 1'b1, POSTED, sid, trusted.engine_seq, presented);
+    cycles(40);
+    ready_percent[p] = 100;
+    wait_left(untrusted, 400);
+    wait_left(trusted, 400);
+    wait_left(last, 400);
+
+    flow = 520 - int'(engine[p].count[sid][POSTED]);
+    numbers_flow(p, sid, (flow > 16) ? flow : 16);
+    numbers_hold(p, sid, 3, 8);
+
+    for (int k = 0; k < 12; k++)
+      reads.push_back(send(p, tog_tlp::KIND_MRD, 1, sid, 1'b1));
+    wait_stored(reads[11]);
+    verdict_now(p, 1'b1, NONPOSTED, sid, reads[11].engine_seq, presented);
+    foreach (reads[i])
+      wait_left(reads[i], 200);
+  endtask
+
   // Ports 0 and 1 take the position cases, and the ports left free take high numbers.
   task automatic test_order();
     int e;
@@ -2522,6 +2675,7 @@ module andover_tb;
       begin
         order_behind(sid_of(0, 0));
         numbers_case(0, 2);
+        order_wrap_behind(0, 4);
       end
       order_wrap(sid_of(1, 0));
       numbers_case(2, 2);
