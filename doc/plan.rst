@@ -372,9 +372,9 @@ onto the partitions' M6 pins through 0.288 um M7 straps. In the spine and the
 north strip the M5 straps reach the mesh through 0.288 um M6 and M7 straps,
 since a via stack from M5 to M8 would leave M6 pads wider than the kit allows.
 At 0.288 um the kit's via rule makes every V6 a bar across its M7 strap. The
-3% static IR-drop budget is split into 2% for
-the top's grid from its feed points to the partitions' pins and 1% inside a
-partition, since the two drops add.
+3% static IR-drop budget is split into 2% for the top's grid from its feed
+points to the partitions' pins and 1% inside a partition, since the two drops
+add.
 
 Sizes
 -----
