@@ -11,9 +11,10 @@ placed four times.
 
 ![routed top](runs/pictures/andover_tog_routed.png)
 
-The design is not signed off. Its state is in `runs/`, and every open item of
-sign-off is listed in `signoff/pending`; the misses of the project's own
-checks stand in the table below. The first whole sign-off runs of both
+The partition `tog_port` is signed off (SIGNOFF PASS in its whole run on the
+frozen RTL, `runs/frozen_signoff.rst`). The top is not. Its state is in `runs/`,
+and every open item of sign-off is listed in `signoff/pending`; the misses of
+the project's own checks stand in the table below. The first whole sign-off runs of both
 levels and the flat timing of the two together are in
 `runs/first_full_pass.rst`, and the top's grid, rebuilt for the DRC deck, in
 `runs/top_grid.rst`.
@@ -31,7 +32,7 @@ Figures name the run that gave them (records in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, partition, slow corner, 5% OCV | 740.7 ps | placed -13.1 ps; routed setup +2.1 ps, hold +2.1 ps (flow's extracted timing) | CI build at the RTL freeze, `runs/first_full_pass.rst` |
+| core clock, partition, slow corner, 5% OCV | 740.7 ps | sign-off setup +8.0 ps, hold +1.5 ps at every corner in both modes; placed -13.1 ps | partition's whole sign-off run, `runs/frozen_signoff.rst` |
 | core clock, top | 740.7 ps | routed setup +10.3 ps, hold +2.3 ps (flow's extracted timing); sign-off slack passes at every corner in both modes | CI build at e236247, `runs/top_grid.rst`; top's whole sign-off run |
 | core clock, both levels flat | 740.7 ps | setup +7.8 ps; hold -3.9 ps (func) and -6.3 ps (shift) inside the partitions, a miss | flat timing, CI build at e236247 |
 | partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 505.5 ps, eg_hdr 468.9 ps and eg_t 415.7 ps against 380 ps outside u_port3, ig_ready 476.3 ps against 460 ps outside u_port0, a miss | flat timing's budget report, CI build at e236247 |
@@ -41,10 +42,10 @@ Figures name the run that gave them (records in `runs/`).
 | channels between partitions | at most 12 um | 11.84 um | top placement check |
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
 | SLVT share of cells | at most 25% | 6.1% (partition, placed) | partition placement check, CI build |
-| static IR drop | 3% in all (2% top, 1% partition) | top passes sign-off's drop check; the partition's was not measured (the run stopped on a naming fault, since fixed) | first full pass |
+| static IR drop | 3% in all (2% top, 1% partition) | partition 0.40%; the top passes sign-off's drop check | partition's whole sign-off run; top's layout checks, `runs/frozen_signoff.rst` |
 | scan | every flip-flop on a chain | 36 chains, 138,923 flip-flops, shift passes on the routed netlists | scan shift simulation, CI build |
-| RTL coverage | 90% of lines and branches | 98.98% and 97.48% | sign-off coverage check, first full pass |
-| testbench mutants | 85% of 30, 70% of 20 in control | top draw: 93% (28 of 30) and 95% (19 of 20); partition draw on the frozen RTL: 80% (24 of 30, a miss) and 70% (14 of 20, at the bar) | sign-off mutant checks |
+| RTL coverage | 90% of lines and branches | 99.20% and 97.8% | partition's whole sign-off run |
+| testbench mutants | 85% of 30, 70% of 20 in control | partition draw: 93.3% (28 of 30) and 90% (18 of 20); top draw: 93% (28 of 30) and 95% (19 of 20) before the new cases | partition's whole sign-off run; top's mutant check in CI |
 
 ## Documents
 
