@@ -49,8 +49,10 @@ Top
 The top's whole run could not finish in this pass. Its DRC alone takes about
 four hours over the 658 windows that it draws, and two whole runs of the top
 were lost when the machine ran out of memory and then of disk beside the other
-runs. What was judged on the new grid's layout, in three stopped runs and one
-run of the remaining layout checks:
+runs. Every other check was then run on the new grid's layout, in stopped runs
+and in two runs of the remaining checks
+(``--only routing,power,ir,sdc,constrained,exceptions,clocks`` and
+``--only bench,coverage,mutants,gatesim``):
 
 .. list-table::
    :header-rows: 1
@@ -58,21 +60,19 @@ run of the remaining layout checks:
    * - Check
      - Result
    * - lock, size, structure, design, placement, crossings, equiv, grid, rtl,
-       parasitics, corners, macros, lvs, power, ir
+       parasitics, corners, macros, lvs, power, ir, routing, sdc, constrained,
+       exceptions, clocks, gatesim
      - pass
-   * - sdc, constrained, exceptions, clocks
-     - pass in CI's early checks on the placed top; the run on the routed top
-       had not ended
    * - slack
      - pass, 45 of 45 items, every corner in both modes
    * - electrical
      - open: slew over 0.32 ns on 6 pins at the slow corner, worst 0.400 ns at
        ``rebuffer13505/A``, and on 2 at the typical and fast corners
    * - bench, coverage
-     - pass with the testbench before the new mutant cases (16 of 16, 3 of 3)
-   * - routing
-     - pass, 6 of 6: no open, short or rule violation, no net above M7
-   * - drc, mutants, gatesim
+     - pass (16 of 16, 3 of 3) with the new cases
+   * - mutants
+     - pass: 93.3% (28 of 30) and 95% (19 of 20) in control
+   * - drc
      - not run on the new grid
 
 The structure and crossings checks, which failed in the first pass on the

@@ -12,7 +12,8 @@ placed four times.
 ![routed top](runs/pictures/andover_tog_routed.png)
 
 The partition `tog_port` is signed off (SIGNOFF PASS in its whole run on the
-frozen RTL, `runs/frozen_signoff.rst`). The top is not. Its state is in `runs/`,
+frozen RTL, `runs/frozen_signoff.rst`). The top is not: its electrical check
+misses on six slew pins and its DRC has not run on the new grid. Its state is in `runs/`,
 and every open item of sign-off is listed in `signoff/pending`; the misses of
 the project's own checks stand in the table below. The first whole sign-off runs of both
 levels and the flat timing of the two together are in
@@ -45,7 +46,7 @@ Figures name the run that gave them (records in `runs/`).
 | static IR drop | 3% in all (2% top, 1% partition) | partition 0.40%; the top passes sign-off's drop check | partition's whole sign-off run; top's layout checks, `runs/frozen_signoff.rst` |
 | scan | every flip-flop on a chain | 36 chains, 138,923 flip-flops, shift passes on the routed netlists | scan shift simulation, CI build |
 | RTL coverage | 90% of lines and branches | 99.20% and 97.8% | partition's whole sign-off run |
-| testbench mutants | 85% of 30, 70% of 20 in control | partition draw: 93.3% (28 of 30) and 90% (18 of 20); top draw: 93% (28 of 30) and 95% (19 of 20) before the new cases | partition's whole sign-off run; top's mutant check in CI |
+| testbench mutants | 85% of 30, 70% of 20 in control | partition draw: 93.3% (28 of 30) and 90% (18 of 20); top draw: 93.3% (28 of 30) and 95% (19 of 20) | sign-off mutant checks on the frozen RTL, `runs/frozen_signoff.rst` |
 
 ## Documents
 
