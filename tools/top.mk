@@ -3,15 +3,19 @@
 # laypnr's own settings for the top. Its tree builder spends skew on setup unless
 # bounded, and the top's registers on port paths must stay within 30 ps of the
 # mean. The clock tree's arguments replace the flow's, so the buffer list is
-# passed on from the layout settings.
+# passed on from the layout settings. The routing hook's slew ECO sources
+# ROUTED_REPAIR_TCL, laypnr's own repair on the extracted routes.
 andover_tog_LAYPNR_SETTINGS ?= CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew 30' \
-  TOG_PORT_BUILD=$(abspath $(BUILD))/tog_port
+  TOG_PORT_BUILD=$(abspath $(BUILD))/tog_port ROUTED_REPAIR_TCL=$(abspath tools/top_routed_repair.tcl)
 
 # The partition's views set the top's outline, its pins and its timing, so the
 # netlist and the floorplan follow them.
 TOG_PORT_VIEW_FILES = $(addprefix $(BUILD)/tog_port/views/,tog_port.lef tog_port_slow.lib tog_port_fast.lib)
 $(andover_tog_NETLIST): $(TOG_PORT_VIEW_FILES)
 $(andover_tog_RESULTS)/2_floorplan.odb: $(TOG_PORT_VIEW_FILES)
+
+# the slew ECO that the routing hook sources
+$(andover_tog_RESULTS)/5_route.odb: tools/top_routed_repair.tcl
 
 .PHONY: groute-andover_tog stage-andover_tog ir-andover_tog
 

@@ -1,0 +1,11 @@
+# Slew ECO on the routed top, by laypnr's own repair on extracted routes
+
+# Its repairs would also buffer nets into and over the partitions against
+# crosstalk, which no limit asks for, so those cures stay off. Setup keeps the
+# 10 ps that the route had; rounds that lose it are mended or undone.
+set_signoff_parts -noise_cures 0
+repair_routed_timing -rounds 6 -setup_margin 10 -skip_layers \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args {-slew_margin 2 -match_cell_footprint} \
+  -hold_args {-hold_margin 2 -match_cell_footprint} \
+  -route_args $::all_args
