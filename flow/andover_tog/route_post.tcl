@@ -23,55 +23,65 @@ report_modes "detailed route, extracted, before the hold ECO"
 set misses [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene slow])}]
 if {$misses >= 0} {
   puts "Hold ECO: no end misses hold"
-  return
-}
-
-set block [ord::get_db_block]
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-global_route -start_incremental
-set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 2 -match_cell_footprint -skip_cell_moves -verbose
-set_dont_use $hold_cells
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of every net that a new, moved or resized cell touches
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+} else {
+  set block [ord::get_db_block]
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [dict values $changed] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+  global_route -start_incremental
+  set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 2 -match_cell_footprint -skip_cell_moves -verbose
+  set_dont_use $hold_cells
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "Hold ECO: [dict size $changed] nets routed again"
-global_route -end_incremental
-if {[dict size $changed] > 0} {
-  detailed_route {*}$::all_args
+  check_placement -verbose
+
+  # wires of every net that a new, moved or resized cell touches
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Hold ECO: [dict size $changed] nets routed again"
+  global_route -end_incremental
+  if {[dict size $changed] > 0} {
+    detailed_route {*}$::all_args
+  }
+  extract_and_read
+  report_modes "detailed route, extracted, after the hold ECO"
 }
 
-extract_and_read
-report_modes "detailed route, extracted, after the hold ECO"
+# Slew ECO. A few repair buffers drive nets that the detailed routes took round
+# the crowded corners of the spine and strip, and their far ends break the 320 ps
+# slew limit, which no repair before routing saw. The router's own repair on the
+# extracted routes buffers them where the wires went round, routes the changed
+# nets again and keeps a round only if setup, hold and the route hold too.
+if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
+  source $::env(ROUTED_REPAIR_TCL)
+  extract_and_read
+  report_modes "detailed route, extracted, after the slew ECO"
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
