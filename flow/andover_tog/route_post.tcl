@@ -20,6 +20,41 @@ define_process_corner -ext_model_index 0 X
 extract_and_read
 report_modes "detailed route, extracted, before the hold ECO"
 
+# Flat timing reads the ports against the mean clock arrival at every register,
+# the partitions' included, and at the fast corner that reference comes 11 ps
+# before the one of the top's own flops (255.1 against 266.2 ps). Registers that
+# an input port feeds get 12 ps more hold uncertainty in this ECO, so that flat
+# timing holds as well.
+set port_margin 12
+set port_clocks {}
+foreach scene {fast shift_fast} {
+  foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $port_margin] {
+    if {![get_property [get_property $path startpoint] is_port]} continue
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend port_clocks $pin
+      }
+    }
+  }
+}
+set port_clocks [lsort -unique $port_clocks]
+puts "Hold ECO: [llength $port_clocks] registers fed by input ports within $port_margin ps of hold"
+proc port_uncertainty {pins hold} {
+  foreach mode {shift func} {
+    set_mode $mode
+    if {$hold eq ""} {
+      unset_clock_uncertainty -hold $pins
+    } else {
+      set_clock_uncertainty -hold $hold $pins
+    }
+  }
+}
+if {[llength $port_clocks]} {
+  port_uncertainty $port_clocks [expr {8 + $port_margin}]
+}
+
 set misses [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene slow])}]
 if {$misses >= 0} {
   puts "Hold ECO: no end misses hold"
@@ -38,7 +73,9 @@ if {$misses >= 0} {
   global_route -start_incremental
   set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 2 -match_cell_footprint -skip_cell_moves -verbose
+  # A margin just under zero keeps the repair from padding ends that already
+  # meet hold, which took 600 hold cells where 60 served.
+  repair_timing -hold -hold_margin -0.1 -match_cell_footprint -skip_cell_moves -verbose
   set_dont_use $hold_cells
   detailed_placement
   foreach inst $locked {
@@ -70,6 +107,11 @@ if {$misses >= 0} {
   if {[dict size $changed] > 0} {
     detailed_route {*}$::all_args
   }
+}
+if {[llength $port_clocks]} {
+  port_uncertainty $port_clocks ""
+}
+if {$misses < 0} {
   extract_and_read
   report_modes "detailed route, extracted, after the hold ECO"
 }
