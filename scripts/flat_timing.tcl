@@ -99,9 +99,14 @@ foreach scene {slow fast shift_slow shift_fast} {
     [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
 
-
 report_checks -path_delay max -scene slow -group_path_count 10 -format end > $report_file.paths
 report_checks -path_delay min -scene fast -group_path_count 10 -format end >> $report_file.paths
 report_checks -path_delay max -scene slow -group_path_count 2 -digits 1 >> $report_file.paths
 report_checks -path_delay min -scene fast -group_path_count 2 -digits 1 >> $report_file.paths
+
+# scan shift's hold, which the fast corner binds
+set_mode shift
+report_checks -path_delay min -scene shift_fast -group_path_count 10 -format end >> $report_file.paths
+report_checks -path_delay min -scene shift_fast -group_path_count 2 -digits 1 >> $report_file.paths
+set_mode func
 close $out
