@@ -234,6 +234,7 @@ module andover_tb;
   logic [7:0] gen_unbound [4][$];
   int gap_percent [4];
   bit noise [4];
+  longint eop_due [4];
 
   // egress ready, stalled beat
   int ready_percent [4];
@@ -469,6 +470,10 @@ module andover_tb;
     end
     k = cur_beat[p];
     if (k == 0 && !model[p].sop_allowed(tlp.sid, tlp.t)) begin
+      ig_valid[p] <= 1'b0;
+      return;
+    end
+    if (k > 0 && k == tlp.beats - 1 && cyc < eop_due[p]) begin
       ig_valid[p] <= 1'b0;
       return;
     end
@@ -1297,6 +1302,31 @@ module andover_tb;
   // ------------------------------------------------------------------
   // onebeat: store ceiling, one queue, untrusted alone (DR-1, DR-2)
 
+  // Sixteen one-beat completions of one stream, passed at once with the egress ready and no other
+  // traffic on the port, must leave at the queue's rate of one TLP every two cycles. All but the
+  // first four come from the link store, and each moves up to the next register through the
+  // first prefetch slot.
+  task automatic queue_drain(int p, int j);
+    tog_tlp burst [$];
+    logic [7:0] sid;
+    longint presented;
+    longint span;
+    sid = sid_of(p, j);
+    engine[p].set_policy(sid, 1'b0, 0, 0, 0);
+    for (int k = 0; k < 16; k++)
+      burst.push_back(send(p, tog_tlp::KIND_CPL, 1, sid, 1'b1));
+    wait_stored(burst[15]);
+    cycles(20);
+    verdict_now(p, 1'b1, COMPLETION, sid, burst[15].engine_seq, presented);
+    foreach (burst[i])
+      wait_left(burst[i], 200);
+    span = burst[15].out_cycle - burst[0].out_cycle;
+    $display("port %0d: 16 completions of one queue leave over %0d cycles", p, span);
+    if (burst[0].out_cycle == 0 || burst[15].out_cycle == 0 || span > 30)
+      error($sformatf("port %0d: 16 passed completions of one queue took %0d cycles from first to last, above 30",
+                      p, span));
+  endtask
+
   task automatic test_onebeat();
     longint beats0 [4];
     longint tlps0 [4];
@@ -1382,6 +1412,7 @@ module andover_tb;
     if (untrusted <= 0.5)
       error($sformatf("untrusted traffic alone leaves at %0.3f beats a cycle", untrusted));
     drain(3000);
+    queue_drain(0, 1);
     final_checks(1'b1);
   endtask
 
@@ -2265,6 +2296,42 @@ module andover_tb;
       stream_write(p, entries[i], {UNLOCKED, 1'b0, 8'h00}, 1'b0, accepted);
   endtask
 
+  // A trusted TLP still arriving as its stream leaves RUN is stored at its eop and purged, so a
+  // write to enter RUN again must be refused until it is gone, and the TLP must not leave.
+  task automatic entry_after_eop(int p, int e);
+    tog_tlp late;
+    logic [7:0] sid;
+    bit accepted;
+    sid = entry_sid(e);
+    bind_stream(p, e, sid, RUN);
+
+    // last beat held back while the stream leaves RUN
+    eop_due[p] = 64'h7FFF_FFFF_FFFF_FFFF;
+    late = send(p, tog_tlp::KIND_MWR, 2, sid, 1'b1);
+    wait_status(late, tog_tlp::ARRIVING, 200, "sop taken");
+    set_state(p, e, LOCKED, 1'b0);
+
+    // The scheduler reports a stored TLP two cycles after its enqueue, and only the tracker's
+    // guard covers the cycle between, so the write is aimed there. With the register port idle,
+    // the bridge takes the request on the first reg_clk edge that sees it, and the tracker
+    // decides the write on the eleventh clk edge after that. An eop taken on the sixth edge is
+    // enqueued on the tenth.
+    repeat (8)
+      @(posedge reg_clk);
+    fork
+      stream_write(p, e, {RUN, 1'b1, sid}, 1'b1, accepted);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge reg_clk);
+        eop_due[p] = cyc + 5;
+      end
+    join
+    if (accepted)
+      error($sformatf("port %0d: entry %0d entered RUN with its trusted TLP stored for the purge", p, e));
+    if (late.status != tog_tlp::DISCARDED || late.out_cycle != 0)
+      error($sformatf("port %0d: %s was not discarded after its stream left RUN", p, late.describe()));
+  endtask
+
   task automatic test_run_entry();
     tog_tlp early [$];
     tog_tlp trusted [$];
@@ -2278,6 +2345,7 @@ module andover_tb;
     sid_a = sid_of(0, 0);
     sid_b = sid_of(1, 0);
     sid_c = sid_of(2, 0);
+    entry_after_eop(0, 2);
     kept_fails(0);
     bind_stream(0, e, sid_a, LOCKED);
     engine[0].set_policy(sid_a, 1'b1, 400, 400, 0);
@@ -3164,6 +3232,7 @@ module andover_tb;
       gen_trusted_percent[p] = 75;
       gap_percent[p] = 0;
       noise[p] = 1'b0;
+      eop_due[p] = 0;
       ready_percent[p] = 100;
       stall_prev[p] = 1'b0;
       dv_presented[p] = 0;
