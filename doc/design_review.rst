@@ -93,7 +93,9 @@ First review
        Where no single budget fits every context (egress data and headers,
        ingress data, reset), the budget stays where the partition meets it.
      - flat timing over all four instances and its budget report, per context;
-       open: six port groups stay over budget in a northern context
+       open: four port groups stay over budget in a northern context
+       (``eg_data``, ``eg_hdr`` and ``eg_t`` outside ``u_port3``, ``ig_ready``
+       outside ``u_port0``)
    * - DR-11
      - Verdicts for a non-RUN stream flood a 64-entry log in about 90 cycles.
      - medium

@@ -484,6 +484,13 @@ the spine, are longer than the southern ones. Every budget counts from the mean
 clock arrival at that partition's own registers, so it also carries the spread of
 clock arrival between the partitions and the stations.
 
+The top's own link and register ports count from the mean clock arrival at the
+top's registers. Timed flat, that mean also takes in the partitions' registers,
+which the fast corner clocks about 13 ps before the top's flops, so the ports'
+reference comes 11 ps earlier and their hold is that much shorter. The top's
+hold repair after routing therefore keeps 12 ps more hold at the registers that
+its input ports feed.
+
 The flat timing of both routed levels measures, for each partition port, the
 time that the path outside takes in each of the four contexts. A group's budget
 is the worst context rounded up to 10 ps wherever a budget of that size still
