@@ -109,6 +109,10 @@ Two survivors of the partition's own draw are still open:
   offsets after the request missed the cycle at offsets 7 to 9, and six tries
   cost about 5,000 cycles, more than the bench's 40 s allows.
 
+Both were caught later by two more cases on port 0 (see "Top: slew ECO, port
+hold margin and whole sign-off runs", section Bench cases for the last
+survivors).
+
 Two control survivors change nothing that the specification fixes: a shorter
 guard count after a TLP discarded at ingress (the write may then be taken or
 refused), and the sharing of the payload port between the read and discard

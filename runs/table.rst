@@ -125,3 +125,21 @@ corners. Area is the level's outline.
      - not judged
      - not judged
      - 520.4 x 612.4
+   * - ``top_signoff``, top
+     - ``andover_tog``
+     - whole sign-off run at e8eacfc: slew ECO and port hold margin, SIGNOFF PASS
+     - +24.2 (sign-off)
+     - 0
+     - +2.1
+     - not judged
+     - 0
+     - 520.4 x 612.4
+   * - ``top_signoff``, flat
+     - both
+     - flat timing of the routed levels
+     - +7.8
+     - 0
+     - +0.8 (shift)
+     - not judged
+     - not judged
+     - 520.4 x 612.4

@@ -86,10 +86,10 @@ which the layout chain of CI rebuilt in 52 minutes beside the simulations.
      - -6.3
 
 The partition is unchanged (setup +2.1 ps, hold +2.1 ps, no router violation).
-The flat hold misses stay inside the partitions, on short scan and queue paths
-that the partition alone meets by 2.1 ps. The partition repairs hold with a
-15 ps margin, but detailed routing takes most of it back, and the partition
-needs a hold ECO after routing with a margin of about 8 ps, as the top has.
+The flat hold misses were first put inside the partitions. A later reading of
+the paths found them at the top's input ports, whose reference clock arrival
+comes earlier in flat timing (see "Top: slew ECO, port hold margin and whole
+sign-off runs").
 
 Four partition port groups stay over their budgets in a northern context
 (DR-10): ``eg_data`` 505.5 ps, ``eg_hdr`` 468.9 ps and ``eg_t`` 415.7 ps outside
@@ -103,5 +103,6 @@ corner, worst 0.400 ns at ``rebuffer13505/A``. Its net runs 234 um from a repair
 buffer in the north strip, round the spine's crowded corner, against 114 um
 straight.
 
-The picture of the routed top in ``runs/pictures`` is drawn from this build's
-DEF by ``scripts/layout_picture.tcl`` at 0.35 um a pixel.
+The picture of the routed top in ``runs/pictures`` was drawn from this build's
+DEF by ``scripts/layout_picture.tcl`` at 0.35 um a pixel, and has since been
+drawn again from the final layout.

@@ -11,11 +11,12 @@ placed four times.
 
 ![routed top](runs/pictures/andover_tog_routed.png)
 
-The partition `tog_port` is signed off (SIGNOFF PASS in its whole run on the
-frozen RTL, `runs/frozen_signoff.rst`). The top is not: its electrical check
-misses on six slew pins and its DRC has not run on the new grid. Its state is in `runs/`,
-and every open item of sign-off is listed in `signoff/pending`; the misses of
-the project's own checks stand in the table below. The first whole sign-off runs of both
+Both levels are signed off. The partition's whole sign-off run on the frozen RTL
+(`runs/frozen_signoff.rst`) and the top's whole run at e8eacfc, with the slew ECO,
+the port hold margin and the final testbench (`runs/top_signoff.rst`), each end
+in SIGNOFF PASS, and `signoff/pending` is empty. The partition's bench, coverage
+and mutant checks were run again on the final testbench and pass. The misses of the project's own checks and
+of flat timing stand in the table below. The first whole sign-off runs of both
 levels and the flat timing of the two together are in
 `runs/first_full_pass.rst`, and the top's grid, rebuilt for the DRC deck, in
 `runs/top_grid.rst`.
@@ -34,19 +35,20 @@ Figures name the run that gave them (records in `runs/`).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 740.7 ps | sign-off setup +8.0 ps, hold +1.5 ps at every corner in both modes; placed -13.1 ps | partition's whole sign-off run, `runs/frozen_signoff.rst` |
-| core clock, top | 740.7 ps | routed setup +10.3 ps, hold +2.3 ps (flow's extracted timing); sign-off slack passes at every corner in both modes | CI build at e236247, `runs/top_grid.rst`; top's whole sign-off run |
-| core clock, both levels flat | 740.7 ps | setup +7.8 ps; hold -3.9 ps (func) and -6.3 ps (shift) inside the partitions, a miss | flat timing, CI build at e236247 |
-| partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 505.5 ps, eg_hdr 468.9 ps and eg_t 415.7 ps against 380 ps outside u_port3, ig_ready 476.3 ps against 460 ps outside u_port0, a miss | flat timing's budget report, CI build at e236247 |
+| core clock, top | 740.7 ps | sign-off setup +24.2 ps, hold +2.1 ps at every corner in both modes; routed +10.7 ps and +2.3 ps (flow's extracted timing) | top's whole sign-off run at e8eacfc, `runs/top_signoff.rst` |
+| slew, top | at most 0.32 ns | 0.297 ns at the slow corner | top's whole sign-off run |
+| core clock, both levels flat | 740.7 ps | setup +7.8 ps; hold +2.1 ps (func) and +0.8 ps (shift) | flat timing of the final layout, `runs/top_signoff.rst` |
+| partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 505.1 ps, eg_hdr 468.9 ps and eg_t 415.8 ps against 380 ps outside u_port3, ig_ready 475.9 ps against 460 ps outside u_port0, a miss | flat timing's budget report of the final layout |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
 | partition utilization | 63% | 64.6% placed (90,518 cells at synthesis) | partition placement check, CI build |
 | channels between partitions | at most 12 um | 11.84 um | top placement check |
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
 | SLVT share of cells | at most 25% | 6.1% (partition, placed) | partition placement check, CI build |
-| static IR drop | 3% in all (2% top, 1% partition) | partition 0.40%; the top passes sign-off's drop check | partition's whole sign-off run; top's layout checks, `runs/frozen_signoff.rst` |
+| static IR drop | 3% in all (2% top, 1% partition) | partition 0.40%, top 1.91% | both levels' whole sign-off runs |
 | scan | every flip-flop on a chain | 36 chains, 138,923 flip-flops, shift passes on the routed netlists | scan shift simulation, CI build |
-| RTL coverage | 90% of lines and branches | 99.20% and 97.8% | partition's whole sign-off run |
-| testbench mutants | 85% of 30, 70% of 20 in control | partition draw: 93.3% (28 of 30) and 90% (18 of 20); top draw: 93.3% (28 of 30) and 95% (19 of 20) | sign-off mutant checks on the frozen RTL, `runs/frozen_signoff.rst` |
+| RTL coverage | 90% of lines and branches | partition 99.20% and 97.8%; top 98.78% and 97.63% | partition's bench run at e8eacfc; top's whole sign-off run |
+| testbench mutants | 85% of 30, 70% of 20 in control | partition draw: 100% (30 of 30) and 90% (18 of 20); top draw: 93.3% (28 of 30) and 95% (19 of 20), three survivors without a case yet | partition's bench run at e8eacfc; top's whole sign-off run, `runs/top_signoff.rst` |
 
 ## Documents
 
