@@ -227,11 +227,32 @@ Its figures are in ``runs/signoff.csv``.
      - 16 of 16, 37.9 s for the twelve runs
 
 The top's own draw plants its mutants anywhere, partitions included, and three
-of them survive the bench: the weight-3 term of an ECC decoder in ``u_port2``
-stuck at 0, the write enable of one payload SRAM in ``u_port0`` held on, and the
-reset value of ``u_port3``'s release target stuck at 0 (control). They were
-already in the draw of the first run on the grid layout. Each needs a case, and
-none is written yet.
+of them survive the bench. They were already in the draw of the first run on
+the grid layout. Each was applied by hand to the RTL and run through all twelve
+bench runs:
+
+* The weight-3 term of a payload ECC decoder in ``u_port2`` stuck at 0. The
+  term covers single-bit errors in bits 52 to 55 of a beat's second 64-bit
+  word, which the mutant reports as double-bit errors. The specification wants
+  them corrected and counted, but the error injection register flips only bit 0,
+  or bits 0 and 1, of the first word, so no input at the ports can put an error
+  there. A case that flipped the bit inside the SRAM caught the mutant and passed
+  on the RTL, but sign-off's bench check refuses a bench that reaches inside the
+  design, so it was not kept. This is a gap in what the ports can test: the
+  correction of every bit position other than the first word's bits 0 and 1 is
+  verified only by the decoder's structure, not by the bench.
+* The write enable of one payload SRAM in ``u_port0`` held on. Every read of the
+  bank then also writes the bank's last write data into the entry being read.
+  That entry is freed by the read and cannot be written again for two cycles,
+  and every entry is written before it is read and read once, so the stray write
+  is always overwritten before anything can read it. All twelve runs pass with
+  the same cycle counts, and no port can show the fault.
+* ``u_port3``'s release target tied to 0 (control). A descriptor that enters an
+  empty queue then goes through the link store and a refill instead of straight
+  into the queue, a few cycles later. The specification bounds the time from a
+  verdict to the first beat of a held TLP (16 cycles), which the mutant keeps,
+  and gives no time from a TLP's arrival to its release, so this behaviour is
+  free.
 
 The picture of the routed top in ``runs/pictures`` is drawn from this layout's
 DEF at 0.35 um a pixel. The ECO's cells are too few to show at that scale.
