@@ -150,7 +150,9 @@ The port budgets of the partition (DR-10) are unchanged: ``eg_data`` 505.1 ps,
 misses.
 
 These builds ran the routing stage again from the CI build's global route at
-eight threads, as CI does.
+eight threads, as CI does. CI from an empty build at fca10db then gave the same
+DEF for both levels, byte for byte, and passed in 61 minutes on this machine,
+against the 30 minutes asked for.
 
 Bench cases for the last survivors
 ----------------------------------
