@@ -35,10 +35,10 @@ Figures name the run that gave them (records in `runs/`).
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 740.7 ps | sign-off setup +8.0 ps, hold +1.5 ps at every corner in both modes; placed -13.1 ps | partition's whole sign-off run, `runs/frozen_signoff.rst` |
-| core clock, top | 740.7 ps | sign-off setup +24.2 ps, hold +2.1 ps at every corner in both modes; routed +10.7 ps and +2.3 ps (flow's extracted timing) | top's whole sign-off run at e8eacfc, `runs/top_signoff.rst` |
+| core clock, top | 740.7 ps | sign-off setup +24.2 ps, hold +2.1 ps at every corner in both modes; routed +10.7 ps and +2.3 ps (flow's extracted timing); placed +24.1 ps after placement repair, ideal clocks | top's whole sign-off run at e8eacfc, `runs/top_signoff.rst` |
 | slew, top | at most 0.32 ns | 0.297 ns at the slow corner | top's whole sign-off run |
 | core clock, both levels flat | 740.7 ps | setup +7.8 ps; hold +2.1 ps (func) and +0.8 ps (shift) | flat timing of the final layout, `runs/top_signoff.rst` |
-| partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 505.1 ps, eg_hdr 468.9 ps and eg_t 415.8 ps against 380 ps outside u_port3, ig_ready 475.9 ps against 460 ps outside u_port0, a miss | flat timing's budget report of the final layout |
+| partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 505.1 ps, eg_hdr 468.9 ps and eg_t 415.8 ps against 380 ps outside u_port3, ig_ready 475.9 ps against 460 ps outside u_port0, a miss; a top timed against a budgeted view of the partition came to one group 3.9 ps over, not yet signed off | flat timing's budget report of the final layout; `runs/port_budgets.rst` |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
 | partition utilization | 63% | 64.6% placed (90,518 cells at synthesis) | partition placement check, CI build |
