@@ -46,15 +46,15 @@ group, in ps outside against the budget.
    * - northern egress stations in the strip's lower band
      - 505.2
      - 452.2
-     - 250.8
+     - 332.4
      - 480.6
      - eg_sop, eg_valid, rst_n, scan_out
      - -8.6 / -0.2
    * - budgeted view, DC clock gates barred
      - 410.9
-     - 371.2
-     - 305.4
-     - 431.9
+     - within budget, not kept
+     - within budget, not kept
+     - within budget, not kept
      - none
      - -6.1 / -5.4
    * - as above, outputs also charged for their own net, 18 ps port hold margin
@@ -66,7 +66,7 @@ group, in ps outside against the budget.
      - -1.0 / +1.1
    * - as above with the lower-band egress stations
      - 360.2
-     - 330.1
+     - 327.1
      - not read
      - not read
      - scan_out 392.9
