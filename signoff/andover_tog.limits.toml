@@ -57,3 +57,7 @@ min = 0.74                      # x16 PCIe 5.0 line rate, lowest port, sustained
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 16                        # verdict at the edge to first released beat, far partitions included
+
+[[goal]]
+figure = "die_area_um2"
+max = 319000                    # 520.4 x 612.4 um, from the partition's outline at 63% utilization and the north-edge pins

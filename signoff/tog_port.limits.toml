@@ -25,3 +25,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 52300                     # 198.0 x 264.1 um, the outline that 63% utilization gives at the frozen RTL
