@@ -153,12 +153,12 @@ $(2)-$(1): $$($(1)_$(2)_DIR)/in/ref.v $$($(1)_STAGES)/ladder.txt $(3) $(if $(4),
 	  status=$$$$?; tail -n 30 run.log; exit $$$$status
 endef
 
-$(eval $(call eqcheck_rules,tog_port,eqcheck,$(tog_port_NETLIST)))
-$(eval $(call eqcheck_rules,tog_port,eqcheck-scan,$(tog_port_SCAN_NETLIST),scan_out,scan_en: 0))
+$(eval $(call eqcheck_rules,tog_port,equivalence,$(tog_port_NETLIST)))
+$(eval $(call eqcheck_rules,tog_port,equivalence-scan,$(tog_port_SCAN_NETLIST),scan_out,scan_en: 0))
 
 # The top's routed netlist, the last of the flow, with the partitions as boxes at
 # their pins. Its two clocks are asynchronous, so the crossings' control rule is
 # off and glitches on them are not judged here.
 andover_tog_CLOCKS = clk reg_clk
 $(eval $(call stages_rules,andover_tog))
-$(eval $(call eqcheck_rules,andover_tog,eqcheck-scan,$(andover_tog_SCAN_NETLIST),scan_out,scan_en: 0))
+$(eval $(call eqcheck_rules,andover_tog,equivalence-scan,$(andover_tog_SCAN_NETLIST),scan_out,scan_en: 0))
