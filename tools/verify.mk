@@ -18,7 +18,7 @@ REF_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_220
 # write enable, which the shift does on purpose, so those lines stay in the log only.
 SIM_SUMMARY = grep -v '^warning: ce_in=' $(1) | tail -n 40
 
-.PHONY: xcheck
+.PHONY: xcheck ecc-unit
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR) $@
@@ -79,6 +79,22 @@ xcheck: $(CELL_MODELS) tests/xcheck/xcheck_tb.sv
 	$(POPPY) sim --top xcheck_tb --threads $(THREADS) tests/xcheck/xcheck_tb.sv $(XCHECK_SOURCES) \
 	  $(CELL_MODELS) $(FAKERAM_MODELS) > $(VERIFY)/xcheck/xcheck.log 2>&1 || status=1; \
 	$(call SIM_SUMMARY,$(VERIFY)/xcheck/xcheck.log); \
+	exit $$status
+
+# Encoder and decoder alone, every single and double error. A copy of the RTL
+# elsewhere can replace ours (ECC_RTL=DIR). The log must hold the bench's PASS
+# line, so a run that stops early fails.
+ECC_RTL ?= rtl
+ECC_SOURCES = $(addprefix $(ECC_RTL)/port/,tog_ecc_pkg.sv tog_ecc_encode.sv tog_ecc_decode.sv)
+ECC_SEED ?= 1
+
+ecc-unit: $(ECC_SOURCES) tests/ecc/ecc_unit_tb.sv
+	mkdir -p $(VERIFY)/ecc
+	status=0; \
+	$(POPPY) sim --top ecc_unit_tb --threads $(THREADS) --seed $(ECC_SEED) +seed=$(ECC_SEED) \
+	  $(ECC_SOURCES) tests/ecc/ecc_unit_tb.sv > $(VERIFY)/ecc/ecc_unit.log 2>&1 || status=1; \
+	grep -q '^ecc_unit: PASS' $(VERIFY)/ecc/ecc_unit.log || status=1; \
+	tail -n 30 $(VERIFY)/ecc/ecc_unit.log; \
 	exit $$status
 
 # Equivalence of a level's netlist with its RTL. The stages that guide eqcheck
