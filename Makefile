@@ -57,7 +57,7 @@ early: place-tog_port place-andover_tog
 checks: check-tog_port check-andover_tog
 
 # scan shift through every chain, unknown outputs after reset, netlist against RTL
-verify: scan-sim-tog_port scan-sim-andover_tog xcheck equivalence-tog_port equivalence-scan-tog_port equivalence-scan-andover_tog
+verify: scan-sim-tog_port scan-sim-andover_tog xcheck ecc-unit equivalence-tog_port equivalence-scan-tog_port equivalence-scan-andover_tog
 
 # Sign-off's layout and timing checks on each routed level. A miss that
 # signoff/pending lists leaves the verdict open, and any other fails the run.
