@@ -45,8 +45,8 @@ module andover_tb;
   logic reg_rst_n;
   logic scan_en;
   logic test_mode;
-  logic [35:0] scan_in;
-  logic [35:0] scan_out;
+  logic [38:0] scan_in;
+  logic [38:0] scan_out;
 
   // links and verdicts, by port
   logic ig_valid [4];
@@ -3202,7 +3202,7 @@ module andover_tb;
     reg_rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
-    scan_in = 36'd0;
+    scan_in = 39'd0;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = 32'd0;

@@ -12,8 +12,8 @@ module andover_tog
   input  logic         reg_rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out,
+  input  logic [38:0]  scan_in,
+  output logic [38:0]  scan_out,
 
   input  logic         ig0_valid,
   output logic         ig0_ready,
@@ -693,8 +693,8 @@ module andover_tog
   // spine scan chains are stitched after placement
   logic unused_scan;
 
-  assign scan_out[35:32] = '0;
-  assign unused_scan = ^scan_in[35:32];
+  assign scan_out[38:32] = '0;
+  assign unused_scan = ^scan_in[38:32];
 
   // register port
   logic        acc_valid;

@@ -14,8 +14,8 @@ module xcheck_tb;
   logic reg_rst_n = 1'b1;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [35:0] scan_in = '0;
-  logic [35:0] scan_out;
+  logic [38:0] scan_in = '0;
+  logic [38:0] scan_out;
 
   logic reg_req = 1'b0;
   logic reg_we = 1'b0;
