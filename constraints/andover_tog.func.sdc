@@ -59,11 +59,11 @@ set_output_delay {*}$register -max 2000 $reg_out
 set_output_delay {*}$register -min 0 $reg_out
 
 # Scan ports are idle in this mode, and their paths run from a chain end across
-# the die with no station, so they keep a short budget. Chains 0 to 34 are clk
-# registers and chain 35 the reg_clk ones, so each port is timed by its chain's clock.
+# the die with no station, so they keep a short budget. Chains 0 to 37 are clk
+# registers and chain 38 the reg_clk ones, so each port is timed by its chain's clock.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 35} {incr chain} {
+for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -71,10 +71,10 @@ set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$register -max 100 [get_ports {scan_in[35]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$register -max 100 [get_ports {scan_out[35]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$register -max 100 [get_ports {scan_in[38]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[38]}]
+set_output_delay {*}$register -max 100 [get_ports {scan_out[38]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[38]}]
 
 # Reset pins are asynchronous and reach only the reset synchronizers, so each
 # is bounded to one core period and has no hold check.

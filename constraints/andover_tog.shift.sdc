@@ -34,16 +34,16 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells -quiet */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
-set reg_in [get_ports {reg_req reg_we reg_addr* reg_wdata* reg_rst_n scan_in[35]}]
-set reg_out [get_ports {reg_ack reg_rdata* reg_irq scan_out[35]}]
+set reg_in [get_ports {reg_req reg_we reg_addr* reg_wdata* reg_rst_n scan_in[38]}]
+set reg_out [get_ports {reg_ack reg_rdata* reg_irq scan_out[38]}]
 set_input_delay {*}$register -max 3000 $reg_in
 set_input_delay {*}$register -min 0 $reg_in
 set_output_delay {*}$register -max 3000 $reg_out
 set_output_delay {*}$register -min 0 $reg_out
-# chains 0 to 34 run on clk, chain 35 on reg_clk
+# chains 0 to 37 run on clk, chain 38 on reg_clk
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 35} {incr chain} {
+for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }

@@ -1,13 +1,14 @@
 # The spine's scan chains, stitched by place after global placement
 
-# Chains 32 to 34 take the clk flops and chain 35 the reg_clk flops, so no chain
-# mixes the clocks or needs a lockup latch. Each clock's flops are walked in one
-# snake of row strips from the south edge, where the scan ports are, and cut into
-# equal chains. SDFH has only QN, so the chains invert, which the shift test
-# allows for.
+# Chains 32 to 37 take the clk flops and chain 38 the reg_clk flops, so no chain
+# mixes the clocks or needs a lockup latch. Six clk chains keep each one shorter
+# than a partition's chain, so that the partitions set the shift length.
+# Each clock's flops are walked in one snake of row strips from the south edge,
+# where the scan ports are, and cut into equal chains. SDFH has only QN, so the
+# chains invert, which the shift test allows for.
 set block [ord::get_db_block]
 set strip_height [expr {10 * [[[lindex [$block getRows] 0] getBBox] dy]}]
-set chains {clk {32 33 34} reg_clk {35}}
+set chains {clk {32 33 34 35 36 37} reg_clk {38}}
 
 # clock port that a clock pin hangs from, through clock gates and buffers
 proc clock_source {block iterm} {
