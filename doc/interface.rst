@@ -32,11 +32,11 @@ Clocks and resets
    * - ``scan_en``, ``test_mode``
      - in
      - held at 0 in functional operation
-   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+   * - ``scan_in[38:0]``, ``scan_out[38:0]``
      - in, out
      - scan chains; chains 0 to 31 run through the partitions (eight each, port
-       ``p`` on chains ``8p`` to ``8p+7``), 32 to 34 through the spine's ``clk``
-       registers and 35 through its ``reg_clk`` registers
+       ``p`` on chains ``8p`` to ``8p+7``), 32 to 37 through the spine's ``clk``
+       registers and 38 through its ``reg_clk`` registers
 
 Each reset pin is synchronized into both clock domains. A reset is in effect in a
 domain from the moment its pin falls until the second rising edge of that
