@@ -61,7 +61,7 @@ endef
 
 $(eval $(call scan_sim_rules,tog_port))
 
-# The top's chains run through the routed partition's netlist, and chain 35 is
+# The top's chains run through the routed partition's netlist, and chain 38 is
 # clocked by reg_clk, which the shift drives from the same clock.
 andover_tog_SCAN_PARTITIONS = tog_port=$(tog_port_SCAN_NETLIST)
 andover_tog_SCAN_DEFINES = +define+SCAN_REG_CLOCK
