@@ -46,7 +46,7 @@ Figures name the run that gave them (records in `runs/`).
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
 | SLVT share of cells | at most 25% | 6.1% (partition, placed) | partition placement check, CI build |
 | static IR drop | 3% in all (2% top, 1% partition) | partition 0.40%, top 1.91% | both levels' whole sign-off runs |
-| scan | every flip-flop on a chain | 36 chains, 138,923 flip-flops, shift passes on the routed netlists | scan shift simulation, CI build |
+| scan | every flip-flop on a chain | 39 chains, 138,923 flip-flops, shift passes on the routed netlists. The longest chain is a partition's 3,700 (the spine's six hold 3,409 to 3,410), so a pattern takes 37.0 us of shift at 100 MHz | scan shift simulation of the routed top at 94fa4e4 |
 | RTL coverage | 90% of lines and branches | partition 99.20% and 97.8%; top 98.78% and 97.63% | partition's bench run at e8eacfc; top's whole sign-off run |
 | testbench mutants | 85% of 30, 70% of 20 in control | partition draw: 100% (30 of 30) and 90% (18 of 20); top draw: 93.3% (28 of 30) and 95% (19 of 20); its three survivors show nothing at the ports, one because error injection reaches only two bits | partition's bench run at e8eacfc; top's whole sign-off run, `runs/top_signoff.rst` |
 
