@@ -21,10 +21,10 @@ tog_port_MACRO_LIBS ?= $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_D
 tog_port_MACRO_LEFS ?= $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 tog_port_CHECKS ?= $(foreach check,utilization macros pins layers scan vt,scripts/check_$(check).tcl)
-tog_port_PLACE_HOOKS ?= $(addprefix flow/tog_port/,scan_stitch.tcl scan_enable.tcl rc.tcl place_report.tcl \
+tog_port_PLACE_HOOKS ?= $(addprefix flow/tog_port/,scan_stitch.tcl scan_enable.tcl resize_post.tcl regions.tcl rc.tcl place_report.tcl \
   modes.tcl reports.tcl) constraints/tog_port.shift.sdc tools/tog_port_options.tcl
 tog_port_CTS_HOOKS ?= $(addprefix flow/tog_port/,cts_pre.tcl cts_post.tcl)
-tog_port_ROUTE_HOOKS ?= flow/tog_port/grt_post.tcl
+tog_port_ROUTE_HOOKS ?= flow/tog_port/grt_post.tcl flow/tog_port/route_post.tcl
 tog_port_FINAL_HOOKS ?= flow/tog_port/final_post.tcl
 
 # laypnr's own settings for the partition. Its tree builder spends skew on setup

@@ -12,7 +12,13 @@ andover_tog_LAYPNR_SETTINGS ?= CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew 30
 # netlist and the floorplan follow them.
 TOG_PORT_VIEW_FILES = $(addprefix $(BUILD)/tog_port/views/,tog_port.lef tog_port_slow.lib tog_port_fast.lib)
 $(andover_tog_NETLIST): $(TOG_PORT_VIEW_FILES)
-$(andover_tog_RESULTS)/2_floorplan.odb: $(TOG_PORT_VIEW_FILES)
+$(andover_tog_RESULTS)/2_floorplan.odb: $(TOG_PORT_VIEW_FILES) $(BUILD)/tog_port/views/tog_port_slow_budget.lib
+
+# the partition's slow view at its port budgets, which the top's layout times against
+$(BUILD)/tog_port/views/tog_port_slow_budget.lib: $(BUILD)/tog_port/views/tog_port_slow.lib \
+  scripts/budget_view.py scripts/port_budgets.py signoff/tog_port.toml
+	python3 scripts/budget_view.py $< --config signoff/tog_port.toml --late-derate 1.05 --output $@ \
+	  > $(@D)/tog_port_slow_budget.log
 
 # the slew ECO that the routing hook sources
 $(andover_tog_RESULTS)/5_route.odb: tools/top_routed_repair.tcl
