@@ -31,29 +31,29 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Budgets come from the worst of the four placed contexts in flat timing,
-# rounded up to 10 ps, each counted from the mean clock arrival at that
-# partition's own registers. The northern partitions set them, because their
-# stations sit along the north strip. Where no budget fits every context (the
-# ingress data, the egress data and headers, the reset), the budget stays where
-# the partition meets it.
+# Each budget is the worst of the four placed contexts in flat timing of the
+# top's layouts against a budgeted view of the partition, plus 40 ps for the
+# spread between such layouts, rounded up to 10 ps. It counts from the mean
+# clock arrival at that partition's own registers. The boundary registers stand
+# beside their pins, so the partition's share is clock to output, the mux and
+# the pin wire.
 
 # links and verdicts from the spine stations
 set link_in [get_ports {ig_valid ig_sop ig_eop ig_t ig_sid* ig_hdr* ig_data* eg_ready vd_*}]
-set_input_delay {*}$outside -max 450 $link_in
+set_input_delay {*}$outside -max 500 $link_in
 set_input_delay {*}$outside -min 0 $link_in
-set_output_delay {*}$outside -max 460 [get_ports ig_ready]
+set_output_delay {*}$outside -max 480 [get_ports ig_ready]
 set_output_delay {*}$outside -min 0 [get_ports ig_ready]
 
 # The egress beat leaves through one mux behind its output entries.
 set_output_delay {*}$outside -max 510 [get_ports eg_valid]
 set_output_delay {*}$outside -max 450 [get_ports eg_sid*]
-set_output_delay {*}$outside -max 380 [get_ports {eg_sop eg_eop eg_t eg_hdr* eg_data*}]
+set_output_delay {*}$outside -max 460 [get_ports {eg_sop eg_eop eg_t eg_hdr* eg_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {eg_valid eg_sop eg_eop eg_t eg_sid* eg_hdr* eg_data*}]
 
 # The top retimes the core reset in a register near its partition, so the
 # reset gets a short budget and the partition most of the period for its fan-out.
-set_input_delay {*}$outside -max 150 [get_ports rst_n]
+set_input_delay {*}$outside -max 180 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # configuration, status and error log toward the spine
@@ -67,7 +67,7 @@ set_output_delay {*}$outside -min 0 $spine_out
 # Scan ports are idle in this mode, but they still carry a bound. The top
 # routes them to the south edge with no station, so they get the shorter
 # budget below and the top the rest.
-set_input_delay {*}$outside -max 310 [get_ports scan_in*]
+set_input_delay {*}$outside -max 320 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 370 [get_ports scan_out*]
+set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -20,11 +20,10 @@ sdc = ["constraints/tog_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/tog_port.shift.sdc"]
 
-# Partition budgets, from the worst of the four placed contexts in the top's flat
-# timing, rounded up to 10 ps. Each counts from the mean clock arrival at that
-# partition's own registers, so the clock's arrival in each context is part of it.
-# The ingress data, egress data and headers and the reset keep the budgets that the
-# partition meets, since no single budget fits all four contexts there.
+# Partition budgets: the worst of the four placed contexts in flat timing of the
+# top's layouts against a budgeted view of the partition, plus 40 ps for the
+# spread between such layouts, rounded up to 10 ps. Each counts from the mean
+# clock arrival at that partition's own registers.
 [[timing.port]]
 name = ["eg_valid"]
 modes = ["func"]
@@ -38,12 +37,17 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["eg_sop", "eg_eop", "eg_t", "eg_hdr*", "eg_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.380]
+output_ns = [0.0, 0.460]
 
 [[timing.port]]
 name = ["ig_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.460]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["ig_*", "eg_ready", "vd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["ig_*", "eg_*", "vd_*", "cfg_*", "st_*", "err_*", "cnt_*"]
@@ -54,17 +58,17 @@ output_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.150]
+input_ns = [0.0, 0.180]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.310]
+input_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.370]
+output_ns = [0.0, 0.400]
 
 # In scan shift every port is timed against the tester's 10 ns clock.
 [[timing.port]]

@@ -55,7 +55,7 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # clock tree
@@ -82,6 +82,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/modes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
 
 # final
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl

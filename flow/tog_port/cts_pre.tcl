@@ -2,6 +2,18 @@
 
 set block [ord::get_db_block]
 
+# The boundary regions have placed their registers beside the pins. They go
+# before the tree, because the hold buffers that the input registers need must
+# stand beside them, and a region keeps every cell that is not a member out.
+set regions 0
+foreach region [$block getRegions] {
+  if {[string match boundary_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+    incr regions
+  }
+}
+puts "Boundary regions released: $regions"
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the registers that feed them. Their clock pins come off the clock net
 # now and join the register tree once it is built.

@@ -118,3 +118,6 @@ foreach bterm [$block getBTerms] {
     error "pins.tcl: port [$bterm getName] has no place"
   }
 }
+
+# boundary registers beside the pins just placed
+source [file join [file dirname [file normalize [info script]]] boundary.tcl]
