@@ -9,7 +9,11 @@ export DESIGN_NICKNAME = andover_tog
 
 # libraries
 # The partition enters as its abstract and one timing view a corner, each
-# written in a session of its own.
+# written in a session of its own. At the slow corner the top reads the
+# partition at its budgets, every budgeted port moved out to the time that its
+# budget leaves the partition, so that the top's part of each partition path
+# closes within the budget in all four contexts and not only within the period.
+# Hold reads the partition's fast view as it is.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -17,15 +21,17 @@ TOG_PORT_BUILD ?= $(PROJECT_DIR)/build/tog_port
 export TOG_PORT_VIEWS ?= $(TOG_PORT_BUILD)/views
 TOG_PORT_LEF = $(TOG_PORT_VIEWS)/tog_port.lef
 export ADDITIONAL_LEFS = $(TOG_PORT_LEF)
-export ADDITIONAL_LIBS = $(TOG_PORT_VIEWS)/tog_port_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOG_PORT_VIEWS)/tog_port_slow.lib
+export ADDITIONAL_LIBS = $(TOG_PORT_VIEWS)/tog_port_slow_budget.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOG_PORT_VIEWS)/tog_port_slow_budget.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOG_PORT_VIEWS)/tog_port_fast.lib
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/rc.tcl
 
 # Set with override, because the platform assigns the list after this file. The
 # bars are those of synthesis, but the scan twins and the clock gates are free,
-# so that repair and the tree can size them.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*
+# so that repair and the tree can size them. The DC clock gates stay barred:
+# their enable needs 58 to 73 ps of setup at the slow corner against 34 to 41 ps
+# for the others, and a station's gate enable comes from a partition's ready.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*DC_*
 
 # synthesis: the netlist comes from the team's own synthesis step
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)

@@ -21,11 +21,11 @@ extract_and_read
 report_modes "detailed route, extracted, before the hold ECO"
 
 # Flat timing reads the ports against the mean clock arrival at every register,
-# the partitions' included, and at the fast corner that reference comes 11 ps
-# before the one of the top's own flops (255.1 against 266.2 ps). Registers that
-# an input port feeds get 12 ps more hold uncertainty in this ECO, so that flat
-# timing holds as well.
-set port_margin 12
+# the partitions' included, and at the fast corner that reference comes before
+# the one of the top's own flops. Registers and clock gates that an input port
+# feeds get 20 ps more hold uncertainty in this ECO, so that flat timing holds
+# as well.
+set port_margin 20
 set port_clocks {}
 foreach scene {fast shift_fast} {
   foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
@@ -33,7 +33,8 @@ foreach scene {fast shift_fast} {
     if {![get_property [get_property $path startpoint] is_port]} continue
     set cell [get_cells -of_objects [get_property $path endpoint]]
     foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin is_register_clock]} {
+      if {[get_property $pin is_register_clock]
+          || ([string match ICG* [get_property $cell ref_name]] && [get_property $pin name] eq "CLK")} {
         lappend port_clocks $pin
       }
     }

@@ -105,25 +105,63 @@ proc make_region {name cells x0 y0 x1 y1} {
 # which come later and may not enter a region.
 set buffer_rows 16
 
+# The northern partitions' egress pins stand at the spine's top corners, about
+# 200 um from their north pins. An egress station under those pins left the
+# partition's side over its budget, so the egress stations of ports 0 and 3 sit
+# in the strip's lower band, from the corner keep-out to the far end of the
+# port's egress pins, with the ingress and verdict stations under the pins.
+set corner_clearance [ord::microns_to_dbu 15.0]
+set band_gap [ord::microns_to_dbu 2.0]
+set north_west [[$block findInst u_port0] getBBox]
+set north_east [[$block findInst u_port3] getBBox]
+set egress_apart {0 3}
+
 # edge stations, under the span of their port's north pins
 foreach port {0 1 2 3} {
   set low [$core xMax]
   set high [$core xMin]
+  set egress_low [$core xMax]
+  set egress_high [$core xMin]
   foreach bterm [$block getBTerms] {
-    if {[regexp "^(ig|vd|eg)${port}_" [$bterm getName]]} {
+    if {[regexp "^(ig|vd|eg)${port}_" [$bterm getName] -> kind]} {
       set box [$bterm getBBox]
       set low [expr {min($low, [$box xMin])}]
       set high [expr {max($high, [$box xMax])}]
+      if {$kind eq "eg"} {
+        set egress_low [expr {min($egress_low, [$box xMin])}]
+        set egress_high [expr {max($egress_high, [$box xMax])}]
+      }
     }
   }
   set x0 [snap $low $site_width [$core xMin]]
   set x1 [snap $high $site_width [$core xMin]]
-  set cells [with_input_cone [cells_of [list u_edge_ig$port u_edge_vd$port u_edge_eg$port]]]
+  set members [list u_edge_ig$port u_edge_vd$port u_edge_eg$port]
+  if {$port in $egress_apart} {
+    set members [list u_edge_ig$port u_edge_vd$port]
+  }
+  set cells [with_input_cone [cells_of $members]]
   set depth [expr {[area_of $cells] / $region_density / ($x1 - $x0)}]
   set rows [expr {max(1, int(ceil($depth / $row_height)))}]
   set y1 [expr {[snap [$core yMax] $row_height [$core yMin]] - $buffer_rows * $row_height}]
   set y0 [expr {$y1 - $rows * $row_height}]
   make_region edge_stations_$port $cells $x0 $y0 $x1 $y1
+
+  if {$port in $egress_apart} {
+    set band_top [expr {$y0 - [snap $band_gap $row_height 0]}]
+    set band_bottom [snap [expr {[$north_west yMax] + $corner_clearance}] $row_height [$core yMin]]
+    if {$band_bottom < [$north_west yMax] + $corner_clearance} {
+      set band_bottom [expr {$band_bottom + $row_height}]
+    }
+    if {$port == 0} {
+      set ex0 [snap $egress_low $site_width [$core xMin]]
+      set ex1 [snap [expr {[$north_west xMax] - $corner_clearance}] $site_width [$core xMin]]
+    } else {
+      set ex0 [snap [expr {[$north_east xMin] + $corner_clearance}] $site_width [$core xMin]]
+      set ex1 [snap $egress_high $site_width [$core xMin]]
+    }
+    set cells [with_input_cone [cells_of [list u_edge_eg$port]]]
+    make_region egress_stations_$port $cells $ex0 $band_bottom $ex1 $band_top
+  }
 }
 
 # Mid-spine stations of ports 1 and 2 sit in the spine at the height of the
