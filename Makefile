@@ -16,11 +16,12 @@ endif
 include tools/tools.mk
 include tools/top.mk
 include tools/verify.mk
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 LEVEL_CONFIGS = signoff/tog_port.toml signoff/andover_tog.toml
 
-.PHONY: all model bench coverage mutants flow pictures-placed-andover_tog early checks verify gates ci clean
+.PHONY: all model bench coverage mutants flow pictures-placed-andover_tog early checks verify gates handoff signoff ci clean
 
 all: flow
 
@@ -71,22 +72,93 @@ gates: flow
 	  $(SIGNOFF) run $$config --only $(GATE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/gates_$$name || exit 1; \
 	done
 
-# CI runs the simulations (testbench, coverage, mutants) on SIMULATION_THREADS
-# beside the layout chain, which keeps THREADS, since the layout repeats exactly
-# only at the thread count that its results were taken at. The simulations' log
-# is printed at the end.
-.PHONY: ci-simulation ci-layout
-SIMULATION_THREADS ?= 4
-ci-simulation: bench coverage mutants
-ci-layout: flow checks early verify gates flat-timing
-ci:
+# The project's sign-off: both levels from the checkout to GDS with every ECO
+# stage, the sign-off command's whole run on each level (the partition first,
+# since the top reads its views), then the project's own checks. After the flow
+# every step runs even when one before it failed, and the summary names each
+# one that failed.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 12
+SIGNOFF_STEPS = flow signoff-tog_port signoff-andover_tog scan-sim-tog_port scan-sim-andover_tog xcheck \
+  flat-timing flat-verdict checks
+.PHONY: $(filter signoff-%,$(SIGNOFF_STEPS)) flat-verdict
+signoff-tog_port signoff-andover_tog: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/whole_$*
+
+flat-verdict:
+	python3 scripts/flat_verdict.py $(BUILD)/flat/flat_timing.rpt
+	python3 scripts/port_budgets.py $(BUILD)/flat/ports.csv --config signoff/tog_port.toml --strict \
+	  --report $(BUILD)/flat/port_budgets.rpt
+
+signoff:
 	mkdir -p $(BUILD)
-	$(MAKE) ci-simulation THREADS=$(SIMULATION_THREADS) > $(BUILD)/ci-simulation.log 2>&1 & simulation=$$!; \
-	$(MAKE) ci-layout; layout=$$?; \
-	wait $$simulation; simulation_status=$$?; \
-	echo "=== simulations (testbench, coverage, mutants)"; cat $(BUILD)/ci-simulation.log; \
-	echo "=== layout chain exit $$layout, simulations exit $$simulation_status"; \
-	test $$layout -eq 0 && test $$simulation_status -eq 0
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "=== $$step: $$(( $$(date +%s) - start )) s"; \
+	  if [ "$$failed" = " flow" ]; then echo "SIGN-OFF FAILED: flow, nothing else judged"; exit 1; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PASSED: $(SIGNOFF_STEPS)"
+
+# CI runs the simulations on SIMULATION_THREADS beside the layout, which keeps
+# THREADS, since the layout repeats exactly only at the thread count that its
+# results were taken at. Pictures, the scan shift, the reset check and flat
+# timing are left to make signoff.
+.PHONY: ci-simulation ci-layout ci-partition ci-top ci-top-routed \
+  ci-bench-tog_port ci-bench-andover_tog ci-early-tog_port ci-early-andover_tog \
+  ci-gates-tog_port ci-gates-andover_tog
+SIMULATION_THREADS ?= 4
+
+# Work side by side goes through separate make calls, not make -j, because the
+# flow's own make would take jobs from the job server and run its stages at once.
+# $(1) runs in the background into $(BUILD)/$(2).log, printed once $(3) is done.
+define beside
+	+mkdir -p $(BUILD); \
+	$(MAKE) $(1) > $(BUILD)/$(2).log 2>&1 & background=$$!; \
+	$(MAKE) $(3); foreground=$$?; \
+	wait $$background; background_status=$$?; \
+	echo "=== $(2)"; cat $(BUILD)/$(2).log; \
+	echo "=== $(2) exit $$background_status, $(3) exit $$foreground"; \
+	test $$foreground -eq 0 && test $$background_status -eq 0
+endef
+
+ci:
+	$(call beside,ci-simulation THREADS=$(SIMULATION_THREADS),ci-simulation,ci-layout)
+
+# mutants beside the testbench of each level and coverage
+ci-simulation:
+	$(call beside,mutants,ci-mutants,ci-bench-andover_tog ci-bench-tog_port coverage ecc-unit)
+
+ci-bench-tog_port ci-bench-andover_tog: ci-bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/bench_$*
+
+# The partition to its views, placed and routed DEF, then its checks beside the
+# top's layout
+ci-layout: abstract-tog_port place-tog_port $(tog_port_WORK)/final/tog_port.def
+	$(call beside,ci-partition,ci-partition,ci-top)
+
+ci-partition: ci-gates-tog_port ci-early-tog_port check-tog_port equivalence-scan-tog_port
+
+# the top's placed checks beside its clock tree and routing
+ci-top: place-andover_tog
+	$(call beside,ci-early-andover_tog check-andover_tog,ci-top-placed,ci-top-routed)
+
+ci-top-routed: $(andover_tog_WORK)/final/andover_tog.def
+	$(call beside,equivalence-scan-andover_tog,ci-top-equivalence,ci-gates-andover_tog)
+
+ci-early-tog_port: $(tog_port_WORK)/tog_port_placed.def
+ci-early-andover_tog: $(andover_tog_WORK)/andover_tog_placed.def
+ci-early-tog_port ci-early-andover_tog: ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/$*_placed.def --out $(BUILD)/signoff/early_$*
+
+ci-gates-tog_port: $(tog_port_WORK)/final/tog_port.def $(tog_port_WORK)/final/tog_port.gds
+ci-gates-andover_tog: $(andover_tog_WORK)/final/andover_tog.def $(andover_tog_WORK)/final/andover_tog.gds
+ci-gates-tog_port ci-gates-andover_tog: ci-gates-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(GATE_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/gates_$*
 
 clean:
 	rm -rf $(BUILD)/*
