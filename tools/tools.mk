@@ -136,9 +136,12 @@ $$($(1)_WORK)/final/$(1).def: $$($(1)_RESULTS)/6_final.odb
 	  ODB_FILE=$$< DEF_FILE=$$@
 $$($(1)_WORK)/final/$(1).gds: $$($(1)_RESULTS)/6_final.odb scripts/gds_pins.py
 	mkdir -p $$(@D)
+	rm -f $$@
 	$$($(1)_FLOW) do-gds
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd source=$$($(1)_RESULTS)/6_final.gds -rd target=$$@ \
 	  -r scripts/gds_pins.py > $$($(1)_WORK)/final/gds_pins.log 2>&1
+	@# KLayout exits 0 when the script stops on an error, so the GDS must exist
+	test -s $$@ || { cat $$($(1)_WORK)/final/gds_pins.log; exit 1; }
 
 # One session a corner, or the fast view takes the slow corner's clock-to-output.
 # The routed partition gives the views of record; early-views-$(1) writes the same
