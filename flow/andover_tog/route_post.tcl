@@ -23,9 +23,10 @@ report_modes "detailed route, extracted, before the hold ECO"
 # Flat timing reads the ports against the mean clock arrival at every register,
 # the partitions' included, and at the fast corner that reference comes before
 # the one of the top's own flops. Registers and clock gates that an input port
-# feeds get 20 ps more hold uncertainty in this ECO, so that flat timing holds
-# as well.
-set port_margin 20
+# feeds get 40 ps more hold uncertainty in this ECO, so that flat timing holds
+# as well: with 20 ps, flat timing read the edge ingress stations 15.7 ps under
+# hold once the partitions' boundary registers stood beside their pins.
+set port_margin 40
 set port_clocks {}
 foreach scene {fast shift_fast} {
   foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
