@@ -218,3 +218,66 @@ counterexamples in the plan as it stood after both reviews.
      - A queue requests the discard of its next descriptor ahead of a head that
        waits. Two or more descriptors to leave ahead of a discard still hold it.
      - pipeline model; bench ``purge``
+
+Closure findings
+----------------
+
+The signed-off layouts of e8eacfc left the findings below, read from their run
+records, the sign-off reports and the layout pictures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The partition's port budgets do not hold in the northern contexts:
+       ``eg_data`` 505.1 ps, ``eg_hdr`` 468.9 ps and ``eg_t`` 415.8 ps against
+       380 ps outside ``u_port3``, ``ig_ready`` 475.9 ps against 460 ps outside
+       ``u_port0``. The partition spent about 300 ps inside on the egress data,
+       from registers up to 250 um from their pins.
+     - high
+     - Boundary registers beside their pins, one region per port group from the
+       pin band. Budgets by intent: the worst context measured against a
+       budgeted view of the partition plus 40 ps. The top laid out against that
+       view, signed off on the real one.
+     - flat timing's budget report: every group within its budget in all four
+       contexts at 853862c; both levels' whole sign-off runs at 853862c
+   * - C-2
+     - The top's three ``clk`` chains hold about 6,800 flip-flops each, twice a
+       partition chain, and set the shift time of every pattern.
+     - high
+     - Six ``clk`` chains of 3,409 to 3,410 on 39 scan ports, ``reg_clk`` on
+       chain 38.
+     - scan shift through all 39 chains of the routed netlists at 853862c; the
+       longest chain is a partition's 3,700
+   * - C-3
+     - No target rebuilds every level and runs the sign-off command and the
+       project's own scripts.
+     - high
+     - ``make signoff``.
+     - its steps run one by one on the build of 853862c; a run of the whole
+       target from a clean checkout is open
+   * - C-4
+     - ECC correction is checked from the ports on two bit positions only.
+     - medium
+     - A unit test of the encoder and decoder over every single and double
+       error.
+     - ``ecc-unit``, which fails on a decoder with one weight term changed; the
+       top draw's survivor in ``u_port2``'s decoder stays listed
+   * - C-5
+     - Make targets named after the equivalence tool.
+     - low
+     - Neutral names.
+     - the ``verify`` target
+   * - C-6
+     - With the spine's chains re-split, the hold repair after the tree shrank
+       the buffers of the ``scan_en`` and ``test_mode`` trees to hold cells,
+       leaving 116 pins over the slew limit.
+     - medium
+     - Those trees are held out of the hold repair.
+     - top's whole sign-off run at 853862c, electrical check

@@ -358,7 +358,21 @@ horizontal layer over a partition, so every east-west run is in the north strip,
 the spine or the channels.
 
 Inside the partition, in the master orientation, the link pins and the ingress
-and egress registers are on the west edge, which faces the spine. The tagger, the
+and egress registers are on the west edge, which faces the spine. The boundary
+registers stand beside their pins: the egress output entries with the pin mux
+and its select registers, the ingress input registers and ``ig_ready``, and the
+verdict, configuration, status, error and counter registers. Each port group
+(``eg_``, ``ig_``, ``vd_``, ``cfg_``, ``st_``, ``err_``, ``cnt_``) gets a region
+that holds the registers and gates between its ports and the first registers
+behind them. A region spans its pins' band and is as wide as its cells need at
+40% fill, up to 28 um; a larger group takes the full width and the height that
+it needs, centred on its pins. The regions are stacked along the edge in pin
+order, 3 um in from it, because the port buffers come later and stand between
+the regions and the pins. They guide placement only and are released before the
+clock tree, so that the hold buffers of the input registers can stand beside
+them. On the routed partition the egress group's region is 25.6 um by 63.2 um
+and holds 3,142 cells, and the ingress group's is 21.7 um by 64.0 um with 1,981.
+The tagger, the
 tracker and the scheduler fill the west half, nearest the pins, and the twelve
 macros stand in columns against the east edge with their pins facing west. The
 header and link store form the column nearest the scheduler. Bank 0 and then bank
@@ -475,62 +489,74 @@ Budgets
    * - SRAM power
      - 1.6 mW for each ``fakeram_256x128``, 0.9 mW for each ``fakeram_256x64``
 
-Each partition link port meets a flip-flop within a few micrometres of its pin,
-so the partition needs little of the period and the top gets the rest for its
-wire from the station. The budget is the same for every instance, and it is set
-by the worst of the four placed contexts as measured (DR-10): the northern
-partitions, whose buses run from their edge stations along the strip and down
-the spine, are longer than the southern ones. Every budget counts from the mean
-clock arrival at that partition's own registers, so it also carries the spread of
-clock arrival between the partitions and the stations.
+Each partition port meets its boundary register within a few micrometres of its
+pin, so the partition's share of a port path is short and known: clock to
+output, the pin mux where there is one, and the port buffer. The budget is the
+same for every instance, and it is set by the worst of the four placed contexts
+as measured (DR-10): the northern partitions, whose buses run from their edge
+stations along the strip and down the spine, are longer than the southern ones.
+Every budget counts from the mean clock arrival at that partition's own
+registers, so it also carries the spread of clock arrival between the partitions
+and the stations.
 
 The top's own link and register ports count from the mean clock arrival at the
 top's registers. Timed flat, that mean also takes in the partitions' registers,
-which the fast corner clocks about 13 ps before the top's flops, so the ports'
-reference comes 11 ps earlier and their hold is that much shorter. The top's
-hold repair after routing therefore keeps 12 ps more hold at the registers that
-its input ports feed.
+which the fast corner clocks earlier than the top's flops, so the ports'
+reference comes earlier and their hold is that much shorter. The top's hold
+repair after routing therefore keeps 40 ps more hold at the registers and clock
+gates that its input ports feed.
 
-The flat timing of both routed levels measures, for each partition port, the
-time that the path outside takes in each of the four contexts. A group's budget
-is the worst context rounded up to 10 ps wherever a budget of that size still
-leaves the partition the time that its own path takes in every context. On the
-first routed top:
+The top is laid out against a budgeted view of the partition: its slow view
+with every budgeted output moved out to the time that its budget leaves the
+partition, and every budgeted input given the setup that leaves the outside its
+budget. The top then closes its part of each partition path within the budget
+in all four contexts, not only within the period. Its sign-off, its views and
+flat timing read the real routed views. Flat timing of both routed levels
+measures, for each partition port, the time that the path outside takes in each
+context. A group's budget is the worst context measured on the top's layouts
+against the budgeted view, plus 40 ps for the spread between such layouts (up
+to 40 ps on the same partition), rounded up to 10 ps. Where the budget before
+was already higher and the partition met it, it stays.
 
 .. list-table::
    :header-rows: 1
 
    * - Partition ports
      - Budget
-     - Worst context as measured
+     - Worst context measured, on which it rests
+   * - ``eg_sop``, ``eg_eop``, ``eg_t``, ``eg_hdr``, ``eg_data``
+     - 460 ps
+     - 416.9 ps (``eg_data``, ``u_port3``)
    * - ``eg_valid``
      - 510 ps
-     - 509 ps, ``u_port0``
-   * - ``ig_ready``
-     - 460 ps
-     - 452 ps, ``u_port3``
+     - 413.0 ps, ``u_port0``
    * - ``eg_sid``
      - 450 ps
-     - 449 ps, ``u_port3``
-   * - ``eg_sop``, ``eg_eop``, ``eg_t``, ``eg_hdr``, ``eg_data``
-     - 380 ps
-     - 464 ps (``eg_data``, ``u_port3``)
-   * - ``scan_in``
-     - 310 ps
-     - 304 ps, ``u_port0``
-   * - ``scan_out``
-     - 370 ps
-     - 362 ps, ``u_port0``
+     - 354.2 ps, ``u_port3``
+   * - ``ig_ready``
+     - 480 ps
+     - 431.9 ps, ``u_port3``
+   * - link inputs (``ig_*``, ``eg_ready``, ``vd_*``)
+     - 500 ps
+     - 450.9 ps (``ig_data``, ``u_port0``)
+   * - configuration, status, errors, counters
+     - 450 ps
+     - 363.3 ps (``err_valid``, ``u_port0``)
    * - ``rst_n``
-     - 150 ps
-     - 195 ps, ``u_port0``
+     - 180 ps
+     - 132.8 ps, ``u_port3``
+   * - ``scan_in``
+     - 320 ps
+     - 275.0 ps, ``u_port0``
+   * - ``scan_out``
+     - 400 ps
+     - 357.6 ps, ``u_port0``
 
-For the egress data and headers, the ingress data and the reset no single budget
-fits every context, because the northern contexts take more outside than the
-partition can give up inside. Those budgets stay where the partition meets them,
-and flat timing, not the budget, judges the northern contexts. Moving
-the northern partitions' egress and ingress stations nearer their pins would let
-one budget hold.
+The partition then has 255.7 ps from its mean clock arrival to its egress pins
+(the period less 25 ps of setup uncertainty and the budget), and 215.7 ps from
+its link input pins to its registers. The measurements and the figures on the
+signed-off layouts are in the run record "Port budgets: boundary registers
+beside their pins and budgets by intent".
 
 Verification
 ------------

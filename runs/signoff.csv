@@ -24,15 +24,15 @@ tog_port,bench_measure_end_ns,4270.9
 tog_port,bench_measure_start_ns,2050.9
 tog_port,bench_onebeat_tlps_per_cycle,0.476
 tog_port,bench_verdict_latency_cycles,15
-tog_port,cell_area_um2,19912.3
+tog_port,cell_area_um2,20354.6
 tog_port,core_area_um2,51295.2
 tog_port,die_area_um2,52288.6
 tog_port,excepted_endpoints,0
 tog_port,exceptions,4
-tog_port,hold_slack_ns,0.001483
+tog_port,hold_slack_ns,0.00118
 tog_port,period_ns,0.7407
-tog_port,power_mw,103.364
-tog_port,setup_slack_ns,0.008015
-tog_port,synth_cells,90506
+tog_port,power_mw,103.42
+tog_port,setup_slack_ns,0.005393
+tog_port,synth_cells,91456
 tog_port,timed_endpoints,124572
-tog_port,wire_length_um,1.09842e+06
+tog_port,wire_length_um,1.12317e+06
