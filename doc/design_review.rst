@@ -246,7 +246,8 @@ records, the sign-off reports and the layout pictures.
        budgeted view of the partition plus 40 ps. The top laid out against that
        view, signed off on the real one.
      - flat timing's budget report: every group within its budget in all four
-       contexts at 853862c; both levels' whole sign-off runs at 853862c
+       contexts at 853862c; the partition's whole sign-off run at 853862c passes;
+       the top's is incomplete
    * - C-2
      - The top's three ``clk`` chains hold about 6,800 flip-flops each, twice a
        partition chain, and set the shift time of every pattern.
@@ -280,4 +281,4 @@ records, the sign-off reports and the layout pictures.
        leaving 116 pins over the slew limit.
      - medium
      - Those trees are held out of the hold repair.
-     - top's whole sign-off run at 853862c, electrical check
+     - top's incomplete sign-off run at 853862c, electrical check (13 of 13)

@@ -622,7 +622,8 @@ die's own DRC will meet these markers inside the block.
 Misses and survivors
 ~~~~~~~~~~~~~~~~~~~~
 
-None of the items below shows at the block's pins.
+The first item below bears on the hold of the block's north input ports, and the
+others do not show at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -630,13 +631,15 @@ None of the items below shows at the block's pins.
    * - Item
      - Reason
      - Record
-   * - Partition port budgets (DR-10), a listed miss: ``eg_data`` 505.1 ps,
-       ``eg_hdr`` 468.9 ps and ``eg_t`` 415.8 ps against 380 ps outside
-       ``u_port3``, and ``ig_ready`` 475.9 ps against 460 ps outside ``u_port0``.
-     - The northern contexts take more outside than the partition can give up,
-       and flat timing meets these paths. A top timed against a budgeted view of
-       the partition came to one group 3.9 ps over and has had no sign-off run.
-     - Top: port budgets against a budgeted view of the partition
+   * - Flat timing of both levels, a listed miss: hold -13.6 ps at the fast
+       corner at the top's edge ingress stations, and setup -3.5 ps on one path
+       inside ``u_port2``. Every partition port group is within its budget in
+       all four contexts.
+     - The top alone reads its north input ports against a mean clock arrival
+       34.2 ps later than flat timing does, and its hold ECO did not close the
+       gap. The partition alone meets the ``u_port2`` path by 2.1 ps.
+     - Port budgets: boundary registers beside their pins and budgets by
+       intent, section Flat timing misses
    * - Top's mutant draw, survivor: a weight-3 term of the ECC decoder in
        ``u_port2`` stuck at 0.
      - Error injection flips only bits 0 and 1 of a beat's first word, so no

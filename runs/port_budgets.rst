@@ -1,5 +1,5 @@
-Top: port budgets against a budgeted view of the partition
-==========================================================
+Port budgets: boundary registers beside their pins and budgets by intent
+========================================================================
 
 The signed-off top leaves four partition port groups over their budgets in the
 northern contexts (eg_data 505.1, eg_hdr 468.9 and eg_t 415.8 ps against 380 ps
@@ -94,12 +94,236 @@ view. It takes the groups from up to 125 ps over to within a few picoseconds,
 and the last layout misses only eg_hdr, by 3.9 ps, with flat hold met. Moving the
 egress stations alone changed nothing, because the bits still had slack.
 
+Partition side
+--------------
+
+The partition's own reports show where the other half of the problem sat. On
+the signed-off partition the worst egress data bit left the partition about
+300 ps after the mean clock arrival, of a 741 ps period. Its path started at a
+pin mux select register, ``u_release.u_egress.pin_select[26]`` at (62, 66) um,
+and ran to ``eg_data[421]`` at (0, 254) um: a fan-out of 20 through a BUFx2, the
+OAI22 of the mux, then a 65 ps port buffer driving 37 fF of wire to the pin. The
+two output entries that feed the mux had their centroid at (97, 173) um, against
+pins from 214 to 263 um. The verdict input registers stood about 100 um south of
+their pins (centroid near (10, 90) um against pins at 197 to 200 um), and the
+ingress data registers at (76, 191) um. The header entries, ``ig_ready`` and the
+configuration registers were already beside their pins. Nothing held them there:
+placement followed the registers' other connections (the SRAM read data and the
+scheduler's selects), and the 380 ps budget still left the partition time, so no
+repair pulled them west.
+
+Fix
+---
+
+Each port group now has a region on the west edge, filled with the registers
+and gates between its ports and the first registers behind them (egress 3,142
+cells, ingress 1,981, the others under 70), stacked in pin order 3 um in from
+the edge and sized for 40% fill. The regions guide placement and are released
+before the clock tree. A first try that kept them through the clock tree left
+the hold buffers of the ingress registers no room (``No room was found in the
+rows for more hold cells``, fast hold -21.2 ps on ``skid_data[495]``), and a
+second with the regions released still lost up to 5 ps of hold in detailed
+routing, which a hold ECO on the extracted routes now takes back. A third try
+added a 10 ps setup margin to the partition's repairs, for a path that flat
+timing read 5.6 ps worse than the partition alone. It cost the input registers
+their hold (fast hold -13.2 ps on ``skid_count[0]``) and was taken back.
+
+With the registers at their pins the worst egress data path, still from a mux
+select register, leaves about 190 ps after the mean clock arrival: clock to
+output, the select's buffer, the mux and the port buffer, with a wire of a few
+micrometres.
+
+Budgets
+-------
+
+Each budget is the worst context that flat timing measured on the three top
+layouts against a budgeted view (the last three rows of the table above), plus
+40 ps for the spread between such layouts, rounded up to 10 ps. Where the
+existing budget was already higher and the partition met it, it stayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Worst measured
+     - Budget, before
+     - Budget, now
+   * - ``eg_data``, ``eg_hdr``, ``eg_sop``, ``eg_eop``, ``eg_t``
+     - 416.9 ps (``eg_data``)
+     - 380 ps
+     - 460 ps
+   * - ``ig_ready``
+     - 431.9 ps
+     - 460 ps
+     - 480 ps
+   * - link inputs (``ig_*``, ``eg_ready``, ``vd_*``)
+     - 450.9 ps (``ig_data``)
+     - 450 ps
+     - 500 ps
+   * - ``rst_n``
+     - 132.8 ps
+     - 150 ps
+     - 180 ps
+   * - ``scan_in``
+     - 275.0 ps
+     - 310 ps
+     - 320 ps
+   * - ``scan_out``
+     - 357.6 ps
+     - 370 ps
+     - 400 ps
+   * - ``eg_valid``, ``eg_sid``, configuration, status, errors, counters
+     - within the old budget by more than 40 ps
+     - 510, 450, 450 ps
+     - unchanged
+
+Before and after
+----------------
+
+Flat timing of the routed levels, worst context of each group, in ps outside
+against the group's budget. "Before" is the signed-off layout of e8eacfc, and
+"after" the layout of 853862c, with the boundary regions in the partition, the
+budgets above and the top laid out against the budgeted view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Before (budget)
+     - After (budget)
+   * - ``eg_data``
+     - 505.1 (380), over
+     - 377.0 (460)
+   * - ``eg_hdr``
+     - 468.9 (380), over
+     - 386.5 (460)
+   * - ``eg_t``
+     - 415.8 (380), over
+     - 330.3 (460)
+   * - ``eg_sop``
+     - 349.6 (380)
+     - 313.4 (460)
+   * - ``eg_valid``
+     - 495.2 (510)
+     - 427.9 (510)
+   * - ``eg_sid``
+     - 426.6 (450)
+     - 388.6 (450)
+   * - ``ig_ready``
+     - 475.9 (460), over
+     - 402.5 (480)
+   * - ``ig_data``
+     - 424.3 (450)
+     - 390.4 (500)
+   * - ``vd_sid``
+     - 371.1 (450)
+     - 392.9 (500)
+   * - ``rst_n``
+     - 149.1 (150)
+     - 108.0 (180)
+   * - ``scan_out``
+     - 316.0 (370)
+     - 358.7 (400)
+
+Every group is within its budget in all four contexts (``every port group
+within its budget in all four contexts``). The partition's own sign-off run
+times every port against these budgets.
+
+The report's fit range for ``ig_data`` (390 to 380 ps) does not close, because
+flat timing reads the ingress data up to 336 ps inside the partition after the
+mean clock arrival, where the partition's own timing with a 500 ps budget leaves
+it 215.7 ps and meets it. Each of those paths meets setup in flat timing, so the
+outside time is below its budget by more than the inside time is over. We have
+not found why flat timing reads those inputs so much longer than the partition
+alone.
+
+Sign-off
+--------
+
+Both levels were run whole on the build of 853862c, the partition first, side
+by side at 8 and 6 jobs. The partition's run passes.
+
+::
+
+    SIGNOFF PASS tog_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.005393 hold_slack_ns=0.00118 ... die_area_um2=52289 ...
+    PASS  goals        1 of 1 items passed
+    PASS  ir           drop/VDD 0.52143 % (at most 1)
+    PASS  mutants      100 % of 30, 90 % of 20 in control
+
+The top's run ran out of memory 25 minutes in, with the partition's beside it
+(``Out of memory: Killed process ... python3``, 27 GB), after these checks had
+passed: lock, size, structure, placement, design, crossings, grid, equiv,
+macros, rtl, parasitics, electrical (13 of 13, slew included), slack (45 of 45)
+and corners. Its timing reports give setup +14.6 ps and hold +4.6 ps over every
+corner in both modes. The remaining checks were then started alone with
+``--only``:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 1000 s
+    PASS  power        4 of 4 items passed, 1085 s
+    PASS  lvs          7 of 7 items passed, 1504 s
+    PASS  ir           2 of 2 items passed, 1957 s   (VSS 1.83 %, VDD 1.51 %)
+
+Routing, clocks, constraints, DRC and the goals had not finished when the runs
+were stopped to land this work, and the top's bench, coverage and mutants were
+not run again on this build (the top bench passed 16 of 16 at 556aa78, on the
+same RTL). So the top is not signed off on this build.
+
+The scan shift passes through all 39 chains of the routed netlists (the spine's
+six ``clk`` chains hold 3,409 to 3,410 flip-flops, ``reg_clk``'s chain 84, each
+partition chain 3,699 or 3,700), the four-state reset check passes, and the
+floorplan and scan checks of both placed levels pass.
+
+Flat timing misses
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup (ps)
+     - Hold (ps)
+   * - slow
+     - -3.5
+     - +20.5
+   * - fast
+     - +156.2
+     - -13.6
+   * - shift_slow
+     - +5374.3
+     - +20.5
+   * - shift_fast
+     - +6117.1
+     - -0.6
+
+The hold misses are at the top's edge ingress stations, on paths from the north
+pins (``u_edge_ig1.skid_q[10]`` worst). The top alone reads those ports against
+a mean clock arrival of 284.2 ps at the fast corner, flat timing against
+250.0 ps: a 34.2 ps gap, where the signed-off layouts had 11 ps. The likely cause, not
+yet proved, is that the top alone counts each partition's registers at the
+latest clock latency that its timing view gives, and the partition's fast view
+now spans 139.7 to 189.5 ps behind the
+clock pin (137.2 to 171.9 ps before). The hold ECO aimed at 40 ps more hold at
+those registers but reached only 20.6 ps on the worst of them. A first layout
+with a 20 ps margin missed by 15.7 ps.
+
+The setup miss is on ``u_port2/u_verdict.g_marks[2].mark_q[5]``, a path inside
+the partition that the partition's own timing meets by 2.1 ps. A try with 10 ps
+of setup margin in the partition's repairs cost its ingress registers their
+hold (-13.2 ps at the fast corner) and was taken back.
+
+Neither miss shows in either level's sign-off. Both stay listed in
+``signoff/pending`` under the flat timing's own key.
+
 Open
 ----
 
-The best layout (budgeted view with the lower-band egress stations) still misses
-one group by 3.9 ps, its own extracted timing against the budgeted view ends at
--25.9 ps, and it has had no sign-off run, so the flow stays as signed off and the
-four groups stay listed as misses. Each layout took about 12 minutes; the
-results move by up to 40 ps between runs that differ only in the budgeted view,
-so the next step is to take the best settings to a whole sign-off run.
+- The two flat timing misses above. The next step is a top ECO that reads its
+  hold targets from flat timing, and a partition setup ECO on the extracted
+  routes for the mark path.
+- ``make signoff`` from a clean checkout has not run; its steps were run one by
+  one on this build.
+- Flat timing reads the ingress data up to 336 ps inside the partition against
+  the 215.7 ps that its budget leaves, as above; not explained yet.

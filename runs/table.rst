@@ -143,3 +143,66 @@ corners. Area is the level's outline.
      - not judged
      - not judged
      - 520.4 x 612.4
+   * - ``port_budgets``, regions through the tree
+     - ``tog_port``
+     - routed, boundary regions kept through the clock tree
+     - -4.9
+     - 0
+     - -20.0
+     - not judged
+     - 0
+     - 198.0 x 264.1
+   * - ``port_budgets``, regions released
+     - ``tog_port``
+     - routed, regions released before the tree
+     - +8.1
+     - 0
+     - -4.9
+     - not judged
+     - 0
+     - 198.0 x 264.1
+   * - ``port_budgets``, hold ECO
+     - ``tog_port``
+     - routed, with the hold ECO on the extracted routes (853862c)
+     - +2.1
+     - 0
+     - +2.9
+     - not judged
+     - 0
+     - 198.0 x 264.1
+   * - ``port_budgets``, 10 ps setup margin
+     - ``tog_port``
+     - routed, taken back
+     - -0.3
+     - 0
+     - -13.2
+     - not judged
+     - 0
+     - 198.0 x 264.1
+   * - ``port_budgets``, partition
+     - ``tog_port``
+     - whole sign-off run at 853862c, SIGNOFF PASS
+     - +5.4 (sign-off)
+     - 0
+     - +1.2
+     - not judged
+     - 0
+     - 198.0 x 264.1
+   * - ``port_budgets``, top
+     - ``andover_tog``
+     - routed against the budgeted view (853862c)
+     - +2.4
+     - 0
+     - +5.5
+     - not judged
+     - 0
+     - 520.4 x 612.4
+   * - ``port_budgets``, flat
+     - both
+     - flat timing of the routed levels of 853862c
+     - -3.5
+     - 0.0035
+     - -13.6
+     - not judged
+     - not judged
+     - 520.4 x 612.4

@@ -11,15 +11,24 @@ placed four times.
 
 ![routed top](runs/pictures/andover_tog_routed.png)
 
-Both levels are signed off. The partition's whole sign-off run on the frozen RTL
-(`runs/frozen_signoff.rst`) and the top's whole run at e8eacfc, with the slew ECO,
-the port hold margin and the final testbench (`runs/top_signoff.rst`), each end
-in SIGNOFF PASS, and `signoff/pending` is empty. The partition's bench, coverage
-and mutant checks were run again on the final testbench and pass. The misses of the project's own checks and
-of flat timing stand in the table below. The first whole sign-off runs of both
-levels and the flat timing of the two together are in
-`runs/first_full_pass.rst`, and the top's grid, rebuilt for the DRC deck, in
-`runs/top_grid.rst`.
+The partition's whole sign-off run at 853862c, with its boundary registers
+beside their pins and port budgets by intent, ends in SIGNOFF PASS. The top's
+whole run on that build is not complete: run side by side with the partition's,
+it ran out of memory after 14 of its checks had passed (slack, electrical,
+equivalence and the RTL check among them). Of the rest, run alone, gate-level
+simulation, power, LVS and IR drop pass, and routing, clocks, constraints, DRC,
+the goals, bench, coverage and mutants have not run to the end on this build. Flat timing of the two together puts every
+partition port group within its budget in all four contexts, but misses hold at
+the top's edge ingress stations by 13.6 ps and setup on one path inside
+`u_port2` by 3.5 ps, so the design is not signed off: both misses stand in
+`signoff/pending` and in the table below, with their causes in
+`runs/port_budgets.rst`. `make signoff` is the project's sign-off command. Its
+steps were run one by one on that build; a run of the whole target from a clean
+checkout, and release 1.0, are still to come.
+
+The tools that synthesize, place and route, simulate and check equivalence,
+with their versions and the step each one runs, are listed in
+`tools/README.rst`.
 
 ## RTL freeze
 
@@ -28,27 +37,34 @@ release scheduler in line with the protocol models, on top of the kit-gate reset
 bypass of 594037f. From here on the RTL changes only for a reason that a report,
 a review finding or a failing test gives, and coverage is measured in CI.
 
+One change followed the freeze: the top's scan ports widened from 36 to 39 bits
+at 556aa78 (merged at 5f344c9), so that the spine's `clk` flip-flops take six chains of about 3,410
+instead of three of about 6,820, below the partitions' 3,700 (the shift time of
+every pattern halves). Nothing else in the RTL changed.
+
 ## Targets and results
 
 Figures name the run that gave them (records in `runs/`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core clock, partition, slow corner, 5% OCV | 740.7 ps | sign-off setup +8.0 ps, hold +1.5 ps at every corner in both modes; placed -13.1 ps | partition's whole sign-off run, `runs/frozen_signoff.rst` |
-| core clock, top | 740.7 ps | sign-off setup +24.2 ps, hold +2.1 ps at every corner in both modes; routed +10.7 ps and +2.3 ps (flow's extracted timing); placed +24.1 ps after placement repair, ideal clocks | top's whole sign-off run at e8eacfc, `runs/top_signoff.rst` |
-| slew, top | at most 0.32 ns | 0.297 ns at the slow corner | top's whole sign-off run |
-| core clock, both levels flat | 740.7 ps | setup +7.8 ps; hold +2.1 ps (func) and +0.8 ps (shift) | flat timing of the final layout, `runs/top_signoff.rst` |
-| partition port budgets, every placed context (DR-10) | each port group within its budget | eg_data 505.1 ps, eg_hdr 468.9 ps and eg_t 415.8 ps against 380 ps outside u_port3, ig_ready 475.9 ps against 460 ps outside u_port0, a miss; a top timed against a budgeted view of the partition came to one group 3.9 ps over, not yet signed off | flat timing's budget report of the final layout; `runs/port_budgets.rst` |
+| core clock, partition, slow corner, 5% OCV | 740.7 ps | sign-off setup +5.4 ps, hold +1.2 ps at every corner in both modes; routed +2.1 ps and +2.9 ps (flow) | partition's whole sign-off run at 853862c, run record `runs/port_budgets.rst` |
+| core clock, top | 740.7 ps | sign-off setup +14.6 ps, hold +4.6 ps over every corner in both modes (slack check 45 of 45 in the incomplete run); routed +2.4 ps and +5.5 ps (flow, against the budgeted view) | top's incomplete sign-off run at 853862c |
+| slew, top | at most 0.32 ns | electrical check passes, 13 of 13 (slew figure not read) | top's incomplete sign-off run at 853862c |
+| core clock, both levels flat | 740.7 ps | setup -3.5 ps (one path inside `u_port2`), hold -13.6 ps (func, fast) and -0.6 ps (shift) at the top's edge ingress stations, a listed miss | flat timing of the build of 853862c, run record `runs/port_budgets.rst` |
+| partition port budgets, every placed context (DR-10, C-1) | each port group within its budget | every group within its budget in all four contexts, such as `eg_data` 377.0 ps and `eg_hdr` 386.5 ps against 460 ps, `ig_ready` 402.5 ps against 480 ps | flat timing's budget report, build of 853862c, run record `runs/port_budgets.rst` |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
-| partition utilization | 63% | 64.6% placed (90,518 cells at synthesis) | partition placement check, CI build |
+| partition utilization | 63% | 64.9% placed (91,456 cells at synthesis) | partition placement check, build of 853862c |
 | channels between partitions | at most 12 um | 11.84 um | top placement check |
+| outline | partition at most 52,300 um2, top at most 319,000 um2 | 52,289 um2 and 318,671 um2 | both levels' whole sign-off runs at 853862c, goals check |
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
-| SLVT share of cells | at most 25% | 6.1% (partition, placed) | partition placement check, CI build |
-| static IR drop | 3% in all (2% top, 1% partition) | partition 0.40%, top 1.91% | both levels' whole sign-off runs |
-| scan | every flip-flop on a chain | 39 chains, 138,923 flip-flops, shift passes on the routed netlists. The longest chain is a partition's 3,700 (the spine's six hold 3,409 to 3,410), so a pattern takes 37.0 us of shift at 100 MHz | scan shift simulation of the routed top at 94fa4e4 |
-| RTL coverage | 90% of lines and branches | partition 99.20% and 97.8%; top 98.78% and 97.63% | partition's bench run at e8eacfc; top's whole sign-off run |
-| testbench mutants | 85% of 30, 70% of 20 in control | partition draw: 100% (30 of 30) and 90% (18 of 20); top draw: 93.3% (28 of 30) and 95% (19 of 20); its three survivors show nothing at the ports, one because error injection reaches only two bits | partition's bench run at e8eacfc; top's whole sign-off run, `runs/top_signoff.rst` |
+| SLVT share of cells | at most 25% | 7.6% (partition, placed) | partition placement check, build of 853862c |
+| static IR drop | 3% in all (2% top, 1% partition) | partition 0.52%, top 1.83% (VSS) and 1.51% (VDD), in the run alone | both levels' whole sign-off runs at 853862c |
+| scan | every flip-flop on a chain | 39 chains, 138,923 flip-flops, shift passes on the routed netlists. The longest chain is a partition's 3,700 (the spine's six hold 3,409 to 3,410), so a pattern takes 37.0 us of shift at 100 MHz | scan shift simulation of both routed levels, build of 853862c |
+| CI time | about 30 minutes | 61 minutes measured before the cut; about 37 minutes estimated for the new order, not yet measured | `runs/ci_time.rst` |
+| RTL coverage | 90% of lines and branches | partition 99.20% and 97.8%; top not run on this build (98.78% and 97.63% at e8eacfc) | both levels' whole sign-off runs at 853862c |
+| testbench mutants | 85% of 30, 70% of 20 in control | partition draw: 100% (30 of 30) and 90% (18 of 20); top draw not run on this build (93.3% and 95% at e8eacfc, three survivors that show nothing at the ports); the ECC unit test now covers every single and double error of a codeword | both levels' whole sign-off runs at 853862c, `runs/ecc_unit.rst` |
 
 ## Documents
 
@@ -58,6 +74,7 @@ Figures name the run that gave them (records in `runs/`).
   requests meet.
 - `doc/design_review.rst`: the review findings and the test or run that covers
   each.
+- `doc/integration.rst`: notes for the integrator of the block.
 - `runs/`: the table of runs and a record of each run that decided something.
 
 ## Building
@@ -74,9 +91,16 @@ equivalence, with their versions and the step each one runs.
     make verify          # scan shift, reset check, netlists against the RTL
     make gates           # sign-off's layout and timing checks on both routed levels
     make flat-timing     # both levels timed flat, and the partition's budgets
+    make handoff         # the hand-off views of the assembled block, read back
     make model           # the protocol models (outside CI; needs rumur)
+    make signoff         # the project's sign-off, see below
 
-A whole sign-off run is `signoff run signoff/tog_port.toml`, then
-`signoff run signoff/andover_tog.toml`, each after `make flow`.
+`make signoff` is the sign-off of the project. It builds both levels from the
+checkout to GDS with every ECO stage, runs `signoff run` whole on the partition
+and then on the top (`SIGNOFF_FLAGS=--release` for a release), then the scan
+shift through every chain, the four-state reset check, flat timing with its
+verdict and the strict budget report, and the floorplan and scan checks. It
+exits non-zero on any failure and names each failed step. Only SIGNOFF PASS at
+both levels, with those scripts passing, signs the design off.
 
 The test command, which CI runs, is `make ci`.
