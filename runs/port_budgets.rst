@@ -265,8 +265,9 @@ corner in both modes. The remaining checks were then started alone with
     PASS  power        4 of 4 items passed, 1085 s
     PASS  lvs          7 of 7 items passed, 1504 s
     PASS  ir           2 of 2 items passed, 1957 s   (VSS 1.83 %, VDD 1.51 %)
+    PASS  routing      6 of 6 items passed, 2613 s
 
-Routing, clocks, constraints, DRC and the goals had not finished when the runs
+Clocks, constraints, DRC and the goals had not finished when the runs
 were stopped to land this work, and the top's bench, coverage and mutants were
 not run again on this build (the top bench passed 16 of 16 at 556aa78, on the
 same RTL). So the top is not signed off on this build.

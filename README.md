@@ -16,7 +16,7 @@ beside their pins and port budgets by intent, ends in SIGNOFF PASS. The top's
 whole run on that build is not complete: run side by side with the partition's,
 it ran out of memory after 14 of its checks had passed (slack, electrical,
 equivalence and the RTL check among them). Of the rest, run alone, gate-level
-simulation, power, LVS and IR drop pass, and routing, clocks, constraints, DRC,
+simulation, power, LVS, IR drop and routing pass, and clocks, constraints, DRC,
 the goals, bench, coverage and mutants have not run to the end on this build. Flat timing of the two together puts every
 partition port group within its budget in all four contexts, but misses hold at
 the top's edge ingress stations by 13.6 ps and setup on one path inside
