@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 
 # A fresh checkout dates every file anew. Sources whose content the build has
 # seen before get their earlier dates back, so that a stage is redone only when
