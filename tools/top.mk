@@ -48,13 +48,16 @@ ir-andover_tog:
 # wires at its instance, and the partition's port budgets against every context
 .PHONY: flat-timing
 FLAT = $(abspath $(BUILD))/flat
-flat-timing: $(andover_tog_RESULTS)/6_final.odb $(tog_port_RESULTS)/6_final.odb scripts/flat_timing.tcl \
+flat-timing: $(andover_tog_RESULTS)/6_final.odb $(tog_port_RESULTS)/6_final.odb scripts/flat_timing.tcl tools/flat_timer.tcl \
   scripts/port_budgets.py
 	mkdir -p $(FLAT)
-	$(andover_tog_FLOW) run RUN_SCRIPT=$(abspath scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=flat_timing \
-	  FLAT_PARTITIONS="u_port0 u_port1 u_port2 u_port3" FLAT_REPORT=$(FLAT)/flat_timing.rpt \
-	  FLAT_PORTS=$(FLAT)/ports.csv FLAT_MACRO_LIBS="$(tog_port_MACRO_LIBS)" \
+	for corner in slow fast; do \
+	$(andover_tog_FLOW) run RUN_SCRIPT=$(abspath scripts/flat_timing.tcl) RUN_LOG_NAME_STEM=flat_timing_$$corner \
+	  FLAT_CORNER=$$corner FLAT_TIMER_TCL=$(abspath tools/flat_timer.tcl) FLAT_PARTITIONS="u_port0 u_port1 u_port2 u_port3" FLAT_REPORT=$(FLAT)/flat_timing_$$corner.rpt \
+	  FLAT_PORTS=$(FLAT)/ports_$$corner.csv FLAT_MACRO_LIBS="$(tog_port_MACRO_LIBS)" \
 	  FLAT_PARTITION_NETLIST=$(tog_port_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(tog_port_RESULTS)/6_final.spef \
 	  FLAT_TOP_NETLIST=$(andover_tog_RESULTS)/6_final.v FLAT_TOP_SPEF=$(andover_tog_RESULTS)/6_final.spef \
-	  FLAT_FUNC_SDC=$(abspath constraints/andover_tog.func.sdc) FLAT_SHIFT_SDC=$(abspath constraints/andover_tog.shift.sdc)
-	python3 scripts/port_budgets.py $(FLAT)/ports.csv --config signoff/tog_port.toml --report $(FLAT)/port_budgets.rpt
+	  FLAT_FUNC_SDC=$(abspath constraints/andover_tog.func.sdc) FLAT_SHIFT_SDC=$(abspath constraints/andover_tog.shift.sdc) \
+	  || exit 1; \
+	done
+	python3 scripts/port_budgets.py $(FLAT)/ports_slow.csv --config signoff/tog_port.toml --report $(FLAT)/port_budgets.rpt
