@@ -87,8 +87,8 @@ signoff-tog_port signoff-andover_tog: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/whole_$*
 
 flat-verdict:
-	python3 scripts/flat_verdict.py $(BUILD)/flat/flat_timing.rpt
-	python3 scripts/port_budgets.py $(BUILD)/flat/ports.csv --config signoff/tog_port.toml --strict \
+	python3 scripts/flat_verdict.py $(BUILD)/flat/flat_timing_slow.rpt $(BUILD)/flat/flat_timing_fast.rpt
+	python3 scripts/port_budgets.py $(BUILD)/flat/ports_slow.csv --config signoff/tog_port.toml --strict \
 	  --report $(BUILD)/flat/port_budgets.rpt
 
 signoff:

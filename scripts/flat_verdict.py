@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Verdict of a flat timing report: every scene present, setup and hold met."""
+"""Verdict of the flat timing reports, one a corner: every scene present, setup and hold met."""
 
 import re
 import sys
@@ -8,18 +8,22 @@ SCENES = ("slow", "fast", "shift_slow", "shift_fast")
 LINE = re.compile(r"^\s+(\S+)\s+setup\s+(-?[\d.]+)\s+tns\s+(-?[\d.]+)\s+hold\s+(-?[\d.]+)\s+tns\s+(-?[\d.]+)\s*$")
 
 
-def main(path):
-    try:
-        text = open(path).read()
-    except OSError as error:
-        print(f"flat timing: FAIL, {error}")
-        return 1
+def main(paths):
     found = {}
-    for line in text.splitlines():
-        match = LINE.match(line)
-        if match and match.group(1) in SCENES:
-            found[match.group(1)] = (float(match.group(2)), float(match.group(4)))
-    problems = [f"scene {scene} missing" for scene in SCENES if scene not in found]
+    problems = []
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            print(f"flat timing: FAIL, {error}")
+            return 1
+        for line in text.splitlines():
+            match = LINE.match(line)
+            if match and match.group(1) in SCENES:
+                if match.group(1) in found:
+                    problems.append(f"scene {match.group(1)} given twice")
+                found[match.group(1)] = (float(match.group(2)), float(match.group(4)))
+    problems += [f"scene {scene} missing" for scene in SCENES if scene not in found]
     for scene, (setup, hold) in found.items():
         if setup < 0:
             problems.append(f"{scene} setup {setup:+.1f} ps")
@@ -35,6 +39,6 @@ def main(path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 2:
-        sys.exit("usage: flat_verdict.py FLAT_TIMING_REPORT")
-    sys.exit(main(sys.argv[1]))
+    if len(sys.argv) < 2:
+        sys.exit("usage: flat_verdict.py FLAT_TIMING_REPORT...")
+    sys.exit(main(sys.argv[1:]))

@@ -20,12 +20,12 @@ define_process_corner -ext_model_index 0 X
 extract_and_read
 report_modes "detailed route, extracted, before the hold ECO"
 
-# Flat timing reads the ports against the mean clock arrival at every register,
-# the partitions' included, and at the fast corner that reference comes before
-# the one of the top's own flops. Registers and clock gates that an input port
-# feeds get 40 ps more hold uncertainty in this ECO, so that flat timing holds
-# as well: with 20 ps, flat timing read the edge ingress stations 15.7 ps under
-# hold once the partitions' boundary registers stood beside their pins.
+# Registers and clock gates that an input port feeds get 40 ps more hold
+# uncertainty in this ECO. The margin was set while flat timing counted the
+# partitions' registers into the ports' reference, which the top's own sign-off
+# leaves out. Flat timing now takes the top's own reference, so the margin is
+# more than flat timing needs, and it stays with this layout (about
+# 8,500 hold cells).
 set port_margin 40
 set port_clocks {}
 foreach scene {fast shift_fast} {
