@@ -282,3 +282,16 @@ records, the sign-off reports and the layout pictures.
      - medium
      - Those trees are held out of the hold repair.
      - top's incomplete sign-off run at 853862c, electrical check (13 of 13)
+   * - C-7
+     - Flat timing misses hold at the top's edge ingress stations by 13.6 ps and
+       setup inside ``u_port2`` by 3.5 ps, where neither level's sign-off sees
+       a miss.
+     - high
+     - Both were readings of the flat run. It took the partitions' registers
+       into the top ports' reference and picked that register before the wires
+       were read, and its timer read joint inputs on the netlist from Verilog.
+       It now takes the top's own reference, as the top's sign-off does, after
+       the wires, one corner a session, with each input of a gate timed alone.
+     - flat timing of the clean build of f492eb7: setup +8.7 ps, hold +5.5 ps,
+       every port group within its budget; the verdict script fails on the
+       first reading

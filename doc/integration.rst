@@ -322,12 +322,11 @@ these ports at the reference edge, which is its delay to the block's clock pin
 plus the figures above. Any skew left between the two comes out of the budget,
 in setup one way and in hold the other.
 
-Timed flat, the mean also takes in the partitions' 118,428 registers, which the
-fast corner clocks about 13 ps before the top's, so the reference comes 11 ps
-earlier. For that reason the top's hold repair keeps 12 ps more hold at the
-registers that its input ports feed (same record, section Port hold in flat
-timing). The timing models are written from the top with the partitions as
-their views, so they keep the top's own reference.
+Flat timing keeps this reference. It times the top's ports against the
+register nearest the mean of the top's own registers, although the flat netlist
+also holds the partitions' 118,428 registers, whose mean the fast corner puts
+15 ps earlier. The timing models are written from the top with the partitions
+as their views, so they keep the top's own reference too.
 
 Clocks and resets
 -----------------

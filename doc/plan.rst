@@ -500,11 +500,11 @@ registers, so it also carries the spread of clock arrival between the partitions
 and the stations.
 
 The top's own link and register ports count from the mean clock arrival at the
-top's registers. Timed flat, that mean also takes in the partitions' registers,
-which the fast corner clocks earlier than the top's flops, so the ports'
-reference comes earlier and their hold is that much shorter. The top's hold
-repair after routing therefore keeps 40 ps more hold at the registers and clock
-gates that its input ports feed.
+top's registers, with the partitions left out, as the top's sign-off and its
+timing models count them. Flat timing takes the same reference. The top's hold
+repair after routing keeps 40 ps more hold at the registers and clock gates that
+its input ports feed, a margin that was set while flat timing still counted the
+partitions' registers into the reference.
 
 The top is laid out against a budgeted view of the partition: its slow view
 with every budgeted output moved out to the time that its budget leaves the

@@ -213,8 +213,8 @@ A dry run (``make -n ci``) shows this order.
 Estimated time
 --------------
 
-This is an estimate from the step times above. It was not measured, because no
-CI run was made with the new order. The next CI run will give the figure.
+This is an estimate from the step times above, made before any CI run had the
+new order. The measured figure follows the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -237,8 +237,20 @@ CI run was made with the new order. The next CI run will give the figure.
      - 537 + 574 + 569 s
      - 28 min
 
-So we expect CI to take about 37 minutes, down from 61. That is still over the
-30 asked for. The top's flow and its routing check take 29.4 minutes together,
+So we expected CI to take about 37 minutes, down from 61. That is still over the
+30 asked for.
+
+Measured
+--------
+
+The first CI run with the new order, on the landing of f942e68, passed in
+3527 s (58.8 minutes), against the 61 minutes before and the 37 estimated. Only
+the total is on record, since CI keeps its output for a failed run alone, so
+the steps' times in it are not known, and we did not find where the 22 minutes
+over the estimate went. One likely cause, not measured, is load: the layout
+chain, the partition's layout checks and two simulation streams share the cores
+at once. The top's routing check, the longest step, waits for the whole top
+flow in any order. CI stays over its 30 minutes. The top's flow and its routing check take 29.4 minutes together,
 in series and on their own, and the partition's layout must come before them. We
 can get below 30 minutes only if the top's routing or sign-off's routing check
 becomes faster. Neither is CI's to change.

@@ -10,6 +10,32 @@ THREADS=4``, first with the checkout at 5459d18 and last at 5f344c9, both times
 with uncommitted changes of other work in it. The last run also named the top's
 shift SDC (below).
 
+On the release build
+--------------------
+
+The views of record come from the build that ``make signoff`` made from a clean
+checkout at f492eb7 (``make handoff THREADS=4`` in that checkout, once its flow
+had ended). The layouts were up to date with the checkout, so every SDC came
+from it and none was picked by hand. The run took 146 s and wrote 44 files of
+2,357,896,665 bytes, and every read-back check passed:
+
+::
+
+    check_lef: all passed
+    check_liberty: all passed
+    check_model: 34 rows, all within tolerance
+    check_gds: all passed
+    PASS sdc_andover_tog.func: 10 rows alike, setup 8.675 ps, hold 20.532 ps
+    PASS sdc_andover_tog.shift: 11 rows alike, setup 5352.467 ps, hold 20.532 ps
+    PASS sdc_tog_port.func: 6 rows alike, setup 2.302 ps, hold 20.622 ps
+    PASS sdc_tog_port.shift: 6 rows alike, setup 6492.004 ps, hold 20.622 ps
+
+The worst output arrival differed by 0.55 ps between model and layout
+(``eg3_hdr[0]``, earliest), within the 1 ps allowed, and every setup and hold
+check agreed to the rounding. The sections below describe the first runs, on
+the earlier build in ``/var/cache/andover/hobuild``, where the method and the
+checks' failure tests were worked out.
+
 How it is made
 --------------
 
@@ -321,8 +347,8 @@ all. ``reg_wdata[31]`` reaches no register and has no timed path, so
 Open and unchecked
 ------------------
 
-* The layouts were behind the checkout. Before the SDCs were taken from the
-  build, the partition's SDC was written from the checkout's uncommitted new
+* In the first runs the layouts were behind the checkout (not so on the
+  release build). Before the SDCs were taken from the build, the partition's SDC was written from the checkout's uncommitted new
   budgets, under which this build's partition misses setup at ``eg_data[421]``
   by 74.3 ps (total -26,172 ps) at the slow corner, against +5.1 ps under its
   own. A hand-off meant for use should be made from a build laid out at a

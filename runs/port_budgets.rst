@@ -277,54 +277,92 @@ six ``clk`` chains hold 3,409 to 3,410 flip-flops, ``reg_clk``'s chain 84, each
 partition chain 3,699 or 3,700), the four-state reset check passes, and the
 floorplan and scan checks of both placed levels pass.
 
-Flat timing misses
-------------------
+Flat timing: two misses that were readings of the check
+--------------------------------------------------------
+
+Flat timing of the build of 853862c first read two misses, a hold miss of
+-13.6 ps at the fast corner on the top's edge ingress stations
+(``u_edge_ig1.skid_q[10]``) and a setup miss of -3.5 ps on
+``u_port2/u_verdict.g_marks[2].mark_q[5]``. The same layouts, rebuilt from an
+empty build at 0cc0b6b, gave the same figures to the tenth of a picosecond.
+Both came from how the flat run read the design, and neither from the layout.
+
+The hold miss came from the reference of the top's ports. The top's sign-off
+counts its port budgets from the mean clock arrival at the top's own registers,
+and leaves the partitions out, as doc/integration.rst gives it to the die. Read
+flat, the SDC's helper took all 138,891 registers into that mean, the
+partitions' 118,428 too, and it picked the register nearest the mean before the
+wires were read. At the fast corner the top's 20,463 registers average 298.6 ps
+and all of them 283.5 ps, and the register picked before the wires stood at
+305.2 ps once they were read. The flat run now reads the wires first and takes
+the reference from the top's registers alone, by the helper's own latencies.
+Its report gives both means and the reference's own arrival:
+
+::
+
+    func   clk      fast        mean clock arrival  298.6 at the top's 20463 registers,  283.5 at all 138891; reference at  298.6
+    func   clk      slow        mean clock arrival  432.7 at the top's 20463 registers,  411.7 at all 138891; reference at  432.7
+
+The setup miss came from the timer. The path is inside the partition, and the
+partition alone reads it at +29.9 ps. Flat timing read the launch and capture
+clocks to within 0.1 ps of the partition alone, once the common part is taken
+off, but the data 33.5 ps longer, all of it in seven gates behind
+``live_q[13]``. Slews, loads and the delay calculation of each arc were equal in
+both sessions (OA331x1's C1 to Y: 39.9 ps in, 1.10 fF, a table value of
+35.2 ps). The flat session stored 44.3 ps for that arc, because laypnr times
+inputs of a gate that it finds carrying one signal as switching together, on a
+netlist read from Verilog. Loaded from the partition's database it does not,
+and neither does sign-off's timer, which takes each arc on its own. With that
+setting off in the flat session (tools/README.rst), the path reads +30.3 ps, as
+the partition alone does. Which inputs laypnr counted as joint there was not
+found. Loading the cells' LEFs first, or one corner a session, did not change
+the reading. Each corner now has a session of its own anyway, as sign-off times
+them.
 
 .. list-table::
    :header-rows: 1
 
    * - Scene
-     - Setup (ps)
-     - Hold (ps)
+     - First reading, setup / hold (ps)
+     - Now, setup / hold (ps)
    * - slow
-     - -3.5
-     - +20.5
+     - -3.5 / +20.5
+     - +8.7 / +20.5
    * - fast
-     - +156.2
-     - -13.6
+     - +156.2 / -13.6
+     - +156.4 / +5.5
    * - shift_slow
-     - +5374.3
-     - +20.5
+     - +5374.3 / +20.5
+     - +5352.8 / +20.5
    * - shift_fast
-     - +6117.1
-     - -0.6
+     - +6117.1 / -0.6
+     - +6101.2 / +5.5
 
-The hold misses are at the top's edge ingress stations, on paths from the north
-pins (``u_edge_ig1.skid_q[10]`` worst). The top alone reads those ports against
-a mean clock arrival of 284.2 ps at the fast corner, flat timing against
-250.0 ps: a 34.2 ps gap, where the signed-off layouts had 11 ps. The likely cause, not
-yet proved, is that the top alone counts each partition's registers at the
-latest clock latency that its timing view gives, and the partition's fast view
-now spans 139.7 to 189.5 ps behind the
-clock pin (137.2 to 171.9 ps before). The hold ECO aimed at 40 ps more hold at
-those registers but reached only 20.6 ps on the worst of them. A first layout
-with a 20 ps margin missed by 15.7 ps.
+Both readings are of the build of 853862c rebuilt at 0cc0b6b, the second with
+the flat run of f492eb7. The budget report still finds every port group within
+its budget in all four contexts (eg_data 376.6 ps against 460, eg_hdr 374.9,
+ig_ready 402.5 against 480). The verdict script fails on a report that lacks a
+scene, on one given twice and on the first reading above:
 
-The setup miss is on ``u_port2/u_verdict.g_marks[2].mark_q[5]``, a path inside
-the partition that the partition's own timing meets by 2.1 ps. A try with 10 ps
-of setup margin in the partition's repairs cost its ingress registers their
-hold (-13.2 ps at the fast corner) and was taken back.
+::
 
-Neither miss shows in either level's sign-off. Both stay listed in
-``signoff/pending`` under the flat timing's own key.
+    flat timing: FAIL, scene fast missing, scene shift_fast missing
+    flat timing: FAIL, scene slow given twice, scene shift_slow given twice
+    flat timing: FAIL, slow setup -3.5 ps, fast hold -13.6 ps, shift_fast hold -0.6 ps
+    flat timing: PASS, worst setup +8.7 ps, worst hold +5.5 ps
+
+The top's hold ECO keeps 40 ps more hold at the registers that its input ports
+feed, set while the flat run counted the partitions into the reference. That is
+more than flat timing now needs, and it costs about 8,500 hold cells, but the
+margin stays, since the layout with it is the one signed off. A margin cut to
+15 ps was written and not run.
 
 Open
 ----
 
-- The two flat timing misses above. The next step is a top ECO that reads its
-  hold targets from flat timing, and a partition setup ECO on the extracted
-  routes for the mark path.
-- ``make signoff`` from a clean checkout has not run; its steps were run one by
-  one on this build.
-- Flat timing reads the ingress data up to 336 ps inside the partition against
-  the 215.7 ps that its budget leaves, as above; not explained yet.
+- Flat timing reads the ingress data up to 335 ps inside the partition after the
+  mean clock arrival, where the partition's own timing with a 500 ps budget
+  leaves 215.7 ps and meets it, so the budget report's fit range for ``ig_data``
+  (390 to 380 ps) does not close. Each of those paths meets setup in flat
+  timing. Not explained yet, and not changed by the two fixes of the flat run
+  above.
