@@ -246,8 +246,8 @@ records, the sign-off reports and the layout pictures.
        budgeted view of the partition plus 40 ps. The top laid out against that
        view, signed off on the real one.
      - flat timing's budget report: every group within its budget in all four
-       contexts at 853862c; the partition's whole sign-off run at 853862c passes;
-       the top's is incomplete
+       contexts on the release build; both levels' whole sign-off runs with
+       ``--release`` pass there
    * - C-2
      - The top's three ``clk`` chains hold about 6,800 flip-flops each, twice a
        partition chain, and set the shift time of every pattern.
@@ -261,8 +261,9 @@ records, the sign-off reports and the layout pictures.
        project's own scripts.
      - high
      - ``make signoff``.
-     - its steps run one by one on the build of 853862c; a run of the whole
-       target from a clean checkout is open
+     - ``make signoff`` from a clean checkout of f492eb7 (1668 s): the flow and
+       every project step pass, and the whole runs, stopped by the flags, pass
+       with ``--release`` through the same targets on that build
    * - C-4
      - ECC correction is checked from the ports on two bit positions only.
      - medium
@@ -281,7 +282,8 @@ records, the sign-off reports and the layout pictures.
        leaving 116 pins over the slew limit.
      - medium
      - Those trees are held out of the hold repair.
-     - top's incomplete sign-off run at 853862c, electrical check (13 of 13)
+     - the top's whole sign-off run with ``--release``, electrical check (13 of
+       13, worst slew 0.3025 ns)
    * - C-7
      - Flat timing misses hold at the top's edge ingress stations by 13.6 ps and
        setup inside ``u_port2`` by 3.5 ps, where neither level's sign-off sees

@@ -293,9 +293,8 @@ clocks carry 25 ps of setup and 8 ps of hold uncertainty, with 5% OCV and 10% on
 the SRAMs.
 
 The clock tree of the signed-off top puts these mean arrivals at the port
-registers, from the clocks check of the top's whole sign-off run (Top: slew ECO,
-port hold margin and whole sign-off runs, section Whole run on the final layout,
-where the slow corner's 423 ps and 11.5 ps are given):
+registers, from the clocks check of the top's whole sign-off run (Release 1.0:
+sign-off from a clean checkout, section Top):
 
 .. list-table::
    :header-rows: 1
@@ -304,18 +303,18 @@ where the slow corner's 423 ps and 11.5 ps are given):
      - Slow
      - Typical
      - Fast
-   * - mean ``clk`` arrival, 7,959 port registers
-     - 423.4 ps
-     - 340.9 ps
-     - 298.5 ps
+   * - mean ``clk`` arrival, 7,963 port registers
+     - 437.4 ps
+     - 349.3 ps
+     - 303.4 ps
    * - farthest ``clk`` port register from that mean (at most 37.0 ps)
-     - 11.5 ps
-     - 12.2 ps
-     - 12.5 ps
+     - 27.2 ps
+     - 20.1 ps
+     - 16.7 ps
    * - mean ``reg_clk`` arrival, 80 port registers
-     - 198.3 ps
-     - 158.8 ps
-     - 137.9 ps
+     - 169.2 ps
+     - 134.9 ps
+     - 117.0 ps
 
 The die's tree should bring the clock to the flip-flops on the other side of
 these ports at the reference edge, which is its delay to the block's clock pin
@@ -443,8 +442,8 @@ connect to every one of the 96 straps.
 The plan gives the block 3% of static drop, split into 2% for the top's grid from
 its feed points to the partitions' pins and 1% inside a partition, since the two
 add. Both were measured with the sustained workload at the typical corner, where
-the block draws 473.6 mW, 413.5 mW of it in the four partitions (Top: slew ECO,
-port hold margin and whole sign-off runs, section Whole run on the final layout).
+the block draws 470.1 mW, 413.7 mW of it in the four partitions (Release 1.0:
+sign-off from a clean checkout, section Top).
 
 .. list-table::
    :header-rows: 1
@@ -455,16 +454,15 @@ port hold margin and whole sign-off runs, section Whole run on the final layout)
      - Record
    * - top's grid, from its feed points to the partitions' pins
      - 2%
-     - 1.91% on ``VDD`` (13.4 mV), 1.83% on ``VSS``
-     - Top: slew ECO, port hold margin and whole sign-off runs, section Whole
-       run on the final layout
+     - 1.51% on ``VDD`` (10.6 mV), 1.83% on ``VSS`` (12.8 mV)
+     - Release 1.0: sign-off from a clean checkout, section Top
    * - inside a partition
      - 1%
-     - 0.40% (2.8 mV)
-     - Whole sign-off runs on the frozen RTL, section Partition
+     - 0.52% (3.65 mV)
+     - Release 1.0: sign-off from a clean checkout, section Partition
    * - the two added
      - 3%
-     - 2.31%
+     - 2.35%
      -
 
 Both figures assume an ideal supply at the block's own pins, since sign-off
@@ -572,45 +570,41 @@ pending at either level.
      - Record
    * - timing, every corner, both modes
      - the top's routed layout and wires, partitions by their timing views
-     - setup +24.2 ps, hold +2.1 ps, slew 0.297 ns against 0.32 ns
-     - Top: slew ECO, port hold margin and whole sign-off runs, section Whole
-       run on the final layout
+     - setup +14.6 ps, hold +4.6 ps, slew 0.3025 ns against 0.32 ns
+     - Release 1.0: sign-off from a clean checkout, section Top
    * - timing, every corner, both modes
      - the partition's routed layout and wires
-     - setup +8.0 ps, hold +1.5 ps
-     - Whole sign-off runs on the frozen RTL, section Partition
+     - setup +5.4 ps, hold +1.2 ps
+     - Release 1.0: sign-off from a clean checkout, section Partition
    * - flat timing
-     - both routed netlists with their wires
-     - setup +7.8 ps, hold +2.1 ps (``func``) and +0.8 ps (``shift``)
-     - Top: slew ECO, port hold margin and whole sign-off runs, section Port
-       hold in flat timing
+     - both routed netlists with their wires, the top's ports against the
+       top's own registers
+     - setup +8.7 ps, hold +5.5 ps (``func`` and ``shift``)
+     - Release 1.0: sign-off from a clean checkout, section Flat timing and
+       budgets
    * - DRC
      - the top's GDS with the partitions, SRAMs empty
-     - no violation in 658 of the die's 3,286 windows, with 348,955 markers in
+     - no violation in 658 of the die's 3,286 windows, with 352,486 markers in
        15 rules that stock blocks break too, which are not judged
-     - Top: slew ECO, port hold margin and whole sign-off runs, section Whole
-       run on the final layout
+     - Release 1.0: sign-off from a clean checkout, section Top
    * - DRC
      - the partition's GDS, SRAMs empty
-     - no violation in 108 of 540 windows, with 59,187 markers in 12 rules not
+     - no violation in 108 of 540 windows, with 62,328 markers in 11 rules not
        judged
-     - Whole sign-off runs on the frozen RTL, section Partition
+     - Release 1.0: sign-off from a clean checkout, section Partition
    * - LVS, routing
      - GDS against the database, SRAMs compared at their pins
-     - pass, with no open, short or rule violation on the top's 94,252 signal
-       nets
-     - Top: slew ECO, port hold margin and whole sign-off runs, section Whole
-       run on the final layout
+     - pass, with no open, short or rule violation at either level
+     - Release 1.0: sign-off from a clean checkout, section Top
    * - equivalence, gate-level simulation, bench
      - the top's final netlist and its RTL
      - pass, bench 16 of 16
-     - Top: slew ECO, port hold margin and whole sign-off runs, section Whole
-       run on the final layout
+     - Release 1.0: sign-off from a clean checkout, section Top
    * - hand-off read-back (abstract against the netlist and the host bridge's
        order, Liberty, slow model against the layout, GDS)
-     - the hand-off's views, built from the routed levels of e8eacfc
+     - the hand-off's views, built from the release build
      - every check passes, and each was seen to fail on a corrupted copy
-     - Hand-off views of the assembled block
+     - Hand-off views of the assembled block, section On the release build
 
 The DRC deck runs on a drawn sample of windows, so most of the die's area has
 not been through it. Among the rules that it does not judge, V7.M8.AUX.2 marks
@@ -621,8 +615,7 @@ die's own DRC will meet these markers inside the block.
 Misses and survivors
 ~~~~~~~~~~~~~~~~~~~~
 
-The first item below bears on the hold of the block's north input ports, and the
-others do not show at the block's pins.
+None of the items below shows at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -630,15 +623,6 @@ others do not show at the block's pins.
    * - Item
      - Reason
      - Record
-   * - Flat timing of both levels, a listed miss: hold -13.6 ps at the fast
-       corner at the top's edge ingress stations, and setup -3.5 ps on one path
-       inside ``u_port2``. Every partition port group is within its budget in
-       all four contexts.
-     - The top alone reads its north input ports against a mean clock arrival
-       34.2 ps later than flat timing does, and its hold ECO did not close the
-       gap. The partition alone meets the ``u_port2`` path by 2.1 ps.
-     - Port budgets: boundary registers beside their pins and budgets by
-       intent, section Flat timing misses
    * - Top's mutant draw, survivor: a weight-3 term of the ECC decoder in
        ``u_port2`` stuck at 0.
      - Error injection flips only bits 0 and 1 of a beat's first word, so no

@@ -277,6 +277,10 @@ six ``clk`` chains hold 3,409 to 3,410 flip-flops, ``reg_clk``'s chain 84, each
 partition chain 3,699 or 3,700), the four-state reset check passes, and the
 floorplan and scan checks of both placed levels pass.
 
+The release build repeats these layouts byte for byte, and there the top's
+whole run ends in SIGNOFF PASS as well (Release 1.0: sign-off from a clean
+checkout).
+
 Flat timing: two misses that were readings of the check
 --------------------------------------------------------
 
@@ -356,6 +360,12 @@ feed, set while the flat run counted the partitions into the reference. That is
 more than flat timing now needs, and it costs about 8,500 hold cells, but the
 margin stays, since the layout with it is the one signed off. A margin cut to
 15 ps was written and not run.
+
+A partition ECO that sized the ends under 12 ps of setup before its hold cells
+was also tried in a scratch build. It took the partition's own setup from
++2.1 ps to +5.2 ps, all on the ingress port paths, and left the mark path
+alone, since every path inside was already at +13.7 ps or more. It did not
+bear on the flat miss, and was taken back.
 
 Open
 ----

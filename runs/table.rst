@@ -206,3 +206,33 @@ corners. Area is the level's outline.
      - not judged
      - not judged
      - 520.4 x 612.4
+   * - ``port_budgets``, flat, second reading
+     - both
+     - flat timing of the same layouts, the top's own reference, each gate
+       input alone, one corner a session (f492eb7)
+     - +8.7
+     - 0
+     - +5.5
+     - not judged
+     - not judged
+     - 520.4 x 612.4
+   * - ``release``, partition
+     - ``tog_port``
+     - clean build of f492eb7, whole sign-off run with ``--release``, SIGNOFF
+       PASS
+     - +5.4 (sign-off)
+     - 0
+     - +1.2
+     - not judged
+     - 0
+     - 198.0 x 264.1
+   * - ``release``, top
+     - ``andover_tog``
+     - clean build of f492eb7, whole sign-off run with ``--release`` at
+       1473983, SIGNOFF PASS
+     - +14.6 (sign-off)
+     - 0
+     - +4.6
+     - not judged
+     - 0
+     - 520.4 x 612.4
