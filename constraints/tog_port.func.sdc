@@ -39,7 +39,7 @@ set outside [at_mean_arrival clk]
 # the pin wire.
 
 # links and verdicts from the spine stations
-set link_in [get_ports {ig_valid ig_sop ig_eop ig_t ig_sid* ig_hdr* ig_data* eg_ready vd_*}]
+set link_in [get_ports {ig_look_* ig_valid ig_sop ig_eop ig_sid* ig_hdr* ig_data* eg_ready vd_*}]
 set_input_delay {*}$outside -max 500 $link_in
 set_input_delay {*}$outside -min 0 $link_in
 set_output_delay {*}$outside -max 480 [get_ports ig_ready]

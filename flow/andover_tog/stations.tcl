@@ -135,9 +135,9 @@ foreach port {0 1 2 3} {
   }
   set x0 [snap $low $site_width [$core xMin]]
   set x1 [snap $high $site_width [$core xMin]]
-  set members [list u_edge_ig$port u_edge_vd$port u_edge_eg$port]
+  set members [list u_edge_ig$port u_edge_lk$port u_edge_vd$port u_edge_eg$port]
   if {$port in $egress_apart} {
-    set members [list u_edge_ig$port u_edge_vd$port]
+    set members [list u_edge_ig$port u_edge_lk$port u_edge_vd$port]
   }
   set cells [with_input_cone [cells_of $members]]
   set depth [expr {[area_of $cells] / $region_density / ($x1 - $x0)}]
@@ -178,7 +178,7 @@ set halves [dict create \
 dict for {port half} $halves {
   set x0 [snap [lindex $half 0] $site_width [$core xMin]]
   set x1 [snap [lindex $half 1] $site_width [$core xMin]]
-  set cells [with_input_cone [cells_of [list u_mid_ig$port u_mid_vd$port u_mid_eg$port]]]
+  set cells [with_input_cone [cells_of [list u_mid_ig$port u_mid_lk$port u_mid_vd$port u_mid_eg$port]]]
   set needed [expr {[area_of $cells] / $region_density / ($x1 - $x0)}]
   set rows [expr {max(1, int(ceil($needed / $row_height)))}]
   set y0 [snap [expr {$channel_middle - $rows * $row_height / 2}] $row_height [$core yMin]]

@@ -1,9 +1,10 @@
 // Ingress tagger: stream lookup, trust, class and sequence numbers of every TLP.
-// Beats pass a two-entry skid buffer, a lookup stage and a write stage. A TLP is tagged
-// when its sop beat leaves the lookup stage, with a lookup made from the table still in
-// force, and only one TLP is between its tag and its enqueue at eop. That TLP and the sop
-// waiting in the lookup stage are shown to the tracker, so it sees every TLP that a table
-// write could affect.
+// The lookup runs on the copy of each sop beat that the spine took at the block's pins
+// (look_*), so trust, the discard at ingress and the number follow the table as it stood on
+// that beat, however long the beat itself then waits. Results queue in arrival order until
+// their sop beats reach the tag stage. The commit cycle of a configuration write holds the
+// lookup, so every lookup before it counts for the refusal rules and every later one sees the
+// written entry.
 module tog_ingress
   import tog_pkg::*;
 #(
@@ -18,27 +19,30 @@ module tog_ingress
   output logic                    ig_ready,
   input  logic                    ig_sop,
   input  logic                    ig_eop,
-  input  logic                    ig_t,
   input  logic [SID_W-1:0]        ig_sid,
   input  logic [HDR_W-1:0]        ig_hdr,
   input  logic [DATA_W-1:0]       ig_data,
+
+  // copy of each sop beat as taken at the block's pins
+  input  logic                    look_valid,
+  input  logic                    look_t,
+  input  logic [SID_W-1:0]        look_sid,
+  input  logic [7:0]              look_type,
 
   // stream table, from the tracker
   input  logic [NUM_STREAMS-1:0]  tbl_bound,
   input  logic [NUM_STREAMS*SID_W-1:0] tbl_sid,
   input  logic [NUM_STREAMS-1:0]  tbl_run,
-  input  logic [NUM_STREAMS-1:0]  tbl_failed,
+  input  logic [NUM_STREAMS-1:0]  look_failed,
+  input  logic                    look_hold,
+  input  logic [NUM_STREAMS-1:0]  fix_mask,
+  input  logic [NUM_STREAMS-1:0]  fix_failed,
   input  logic [NUM_STREAMS-1:0]  seq_clear,
   output logic [NUM_STREAMS*3*SEQ_W-1:0] last_seq,
 
-  // TLPs between sop and enqueue, for the busy bits: the one being written and a sop
-  // waiting for its tag
-  output logic                    arriving_valid,
-  output logic [STREAM_W-1:0]     arriving_stream,
-  output logic                    arriving_trusted,
-  output logic                    waiting_valid,
-  output logic [STREAM_W-1:0]     waiting_stream,
-  output logic                    waiting_trusted,
+  // streams with a TLP between its lookup and its enqueue or discard
+  output logic [NUM_STREAMS-1:0]  arriving_any,
+  output logic [NUM_STREAMS-1:0]  arriving_trusted,
 
   // descriptor allocation
   input  logic                    desc_avail,
@@ -67,16 +71,16 @@ module tog_ingress
   output logic                    cnt_discard
 );
 
+  localparam int QUEUE_DEPTH = 8;
+
   // skid buffer at the pins
   logic                   ready_q;
   logic [1:0]             skid_count;
   logic [1:0]             skid_sop;
   logic [1:0]             skid_eop;
-  logic [1:0]             skid_t;
   logic [1:0][SID_W-1:0]  skid_sid;
   logic [1:0][HDR_W-1:0]  skid_hdr;
   logic [1:0][DATA_W-1:0] skid_data;
-  logic [1:0][NUM_STREAMS-1:0] skid_failed;
   logic                   skid_push;
   logic                   skid_pop;
   logic                   head_load;
@@ -84,20 +88,14 @@ module tog_ingress
   logic                   second_load;
   logic [1:0]             skid_count_next;
 
-  // lookup stage
+  // tag stage
   logic                   tag_valid;
   logic                   tag_sop;
   logic                   tag_eop;
-  logic                   tag_t;
   logic [SID_W-1:0]       tag_sid;
   logic [HDR_W-1:0]       tag_hdr;
   logic [DATA_W-1:0]      tag_data;
-  logic [NUM_STREAMS-1:0] tag_failed;
   logic [1:0]             tag_cls;
-  logic                   tag_fresh;
-  logic                   tag_hit;
-  logic [NUM_STREAMS-1:0] tag_select;
-  logic [STREAM_W-1:0]    tag_stream;
   logic                   tag_open;
   logic                   tag_move;
   logic                   tag_drop;
@@ -132,30 +130,241 @@ module tog_ingress
 
   logic                   tag_now;
   logic                   complete_now;
-  logic                   table_changed;
 
-  // table change, seen one cycle late
-  logic [NUM_STREAMS-1:0]       seen_bound;
-  logic [NUM_STREAMS*SID_W-1:0] seen_sid;
-  logic [NUM_STREAMS-1:0]       seen_run;
-  logic [NUM_STREAMS-1:0]       seen_failed;
+  // copy of the sop beat at the pins
+  typedef struct packed {
+    logic                   t;
+    logic [SID_W-1:0]       sid;
+    logic [1:0]             cls;
+    logic [NUM_STREAMS-1:0] failed;
+  } look_entry_t;
+
+  // A write that binds or enters RUN rewrites the failed flag of its entry for every sop
+  // not yet looked up, since those all come after it.
+  function automatic logic [NUM_STREAMS-1:0] fixed(input logic [NUM_STREAMS-1:0] flags);
+    return (flags & ~fix_mask) | (fix_failed & fix_mask);
+  endfunction
+
+  logic        look_q_valid;
+  look_entry_t look_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      seen_bound <= '0;
-      seen_sid <= '0;
-      seen_run <= '0;
-      seen_failed <= '0;
-    end else begin
-      seen_bound <= tbl_bound;
-      seen_sid <= tbl_sid;
-      seen_run <= tbl_run;
-      seen_failed <= tbl_failed;
+    if (!rst_n)
+      look_q_valid <= 1'b0;
+    else
+      look_q_valid <= look_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    look_q.t <= look_t;
+    look_q.sid <= look_sid;
+    look_q.cls <= tlp_class({look_type, {(HDR_W - 8){1'b0}}});
+    look_q.failed <= fixed(look_failed);
+  end
+
+  // sops that could not be looked up in their first cycle, oldest in entry 0
+  look_entry_t [QUEUE_DEPTH-1:0] backlog;
+  logic [3:0]                    backlog_count;
+  logic                          backlog_push;
+  logic                          backlog_pop;
+  logic [3:0]                    backlog_slot;
+  look_entry_t                   source;
+  logic                          source_valid;
+  logic                          lookup_fire;
+
+  assign source_valid = backlog_count != 4'd0 || look_q_valid;
+  assign source = backlog_count != 4'd0 ? backlog[0] : look_q;
+  assign lookup_fire = source_valid && !look_hold;
+  assign backlog_pop = backlog_count != 4'd0 && lookup_fire;
+  assign backlog_push = look_q_valid && (look_hold || backlog_count != 4'd0);
+  assign backlog_slot = 4'(backlog_count - 4'(backlog_pop));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      backlog_count <= 4'd0;
+    else
+      backlog_count <= 4'(backlog_count + 4'(backlog_push) - 4'(backlog_pop));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (backlog_push && backlog_slot == 4'(e)) begin
+        backlog[e] <= look_q;
+        backlog[e].failed <= fixed(look_q.failed);
+      end else if (backlog_pop && e < QUEUE_DEPTH - 1) begin
+        backlog[e] <= backlog[e + 1];
+        backlog[e].failed <= fixed(backlog[e + 1].failed);
+      end else begin
+        backlog[e].failed <= fixed(backlog[e].failed);
+      end
     end
   end
 
-  assign table_changed = (seen_bound != tbl_bound) || (seen_sid != tbl_sid)
-                         || (seen_run != tbl_run) || (seen_failed != tbl_failed);
+  // stream lookup
+  logic                   lookup_hit;
+  logic [NUM_STREAMS-1:0] lookup_select;
+  logic [STREAM_W-1:0]    lookup_stream;
+  logic                   lookup_trusted;
+  logic                   lookup_discard;
+
+  tog_sid_lookup #(.NUM_STREAMS(NUM_STREAMS)) u_lookup (
+    .sid(source.sid),
+    .tbl_bound,
+    .tbl_sid,
+    .hit(lookup_hit),
+    .select(lookup_select),
+    .stream(lookup_stream)
+  );
+
+  assign lookup_trusted = source.t && lookup_hit && (|(lookup_select & tbl_run));
+  assign lookup_discard = lookup_trusted && (|(lookup_select & source.failed));
+
+  // sequence numbers, taken at the lookup
+  logic [NUM_STREAMS*3-1:0]            count_select;
+  logic [NUM_STREAMS*3-1:0][SEQ_W-1:0] seq_count;
+  logic [NUM_STREAMS*3-1:0][SEQ_W-1:0] seq_base;
+  logic [SEQ_W-1:0]                    seq_current;
+  logic [SEQ_W-1:0]                    seq_next;
+  logic [SEQ_W-1:0]                    posted_current;
+
+  // A binding clears its numbers a cycle after its commit, and a lookup in that cycle
+  // already counts from zero.
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        count_select[s*3 + c] = lookup_select[s] && source.cls == 2'(c);
+        seq_base[s*3 + c] = seq_clear[s] ? '0 : seq_count[s*3 + c];
+      end
+    end
+  end
+
+  always_comb begin
+    seq_current = '0;
+    posted_current = '0;
+    for (int i = 0; i < NUM_STREAMS*3; i++) begin
+      seq_current = seq_current | ({SEQ_W{count_select[i]}} & seq_base[i]);
+    end
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      posted_current = posted_current | ({SEQ_W{lookup_select[s]}} & seq_base[s*3]);
+    end
+  end
+
+  assign seq_next = SEQ_W'(seq_current + 1'b1);
+
+  // The numbers clear from a registered copy of the reset, which keeps the late reset
+  // input off the clock gate enables.
+  logic clear_counts;
+
+  always_ff @(posedge clk) begin
+    clear_counts <= !rst_n;
+  end
+
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_count
+    logic count_clk;
+
+    tog_clock_gate u_cg (
+      .clk(clk),
+      .enable(clear_counts || seq_clear[s] || (lookup_fire && lookup_select[s])),
+      .test_mode(test_mode),
+      .gated_clk(count_clk)
+    );
+
+    logic [2:0][SEQ_W-1:0] count_q;
+
+    always_ff @(posedge count_clk) begin
+      for (int c = 0; c < 3; c++) begin
+        if (clear_counts)
+          count_q[c] <= '0;
+        else if (lookup_fire && count_select[s*3 + c])
+          count_q[c] <= seq_next;
+        else
+          count_q[c] <= seq_base[s*3 + c];
+      end
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_class
+      assign seq_count[s*3 + c] = count_q[c];
+    end
+  end
+
+  assign last_seq = seq_count;
+
+  // results in arrival order, until their sop beats are tagged
+  typedef struct packed {
+    logic                hit;
+    logic [STREAM_W-1:0] stream;
+    logic                trusted;
+    logic                discard;
+    logic [SEQ_W-1:0]    seq;
+    logic [SEQ_W-1:0]    pmark;
+  } result_t;
+
+  result_t [QUEUE_DEPTH-1:0] result;
+  logic [QUEUE_DEPTH-1:0]    result_valid;
+  logic [2:0]                result_write;
+  logic [2:0]                result_read;
+  result_t                   result_head;
+  logic                      result_ready;
+
+  assign result_head = result[result_read];
+  assign result_ready = result_valid[result_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+      result_write <= '0;
+      result_read <= '0;
+    end else begin
+      if (tag_now) begin
+        result_valid[result_read] <= 1'b0;
+        result_read <= result_read + 3'd1;
+      end
+      if (lookup_fire) begin
+        result_valid[result_write] <= 1'b1;
+        result_write <= result_write + 3'd1;
+      end
+    end
+  end
+
+  logic result_clk;
+
+  tog_clock_gate u_cg_result (
+    .clk(clk),
+    .enable(lookup_fire),
+    .test_mode(test_mode),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result[result_write] <= '{
+      hit: lookup_hit,
+      stream: lookup_stream,
+      trusted: lookup_trusted,
+      discard: lookup_discard,
+      seq: lookup_hit ? seq_next : '0,
+      pmark: posted_current
+    };
+  end
+
+  // Every sop beat in flight has its copy queued, and at most seven are between the pins
+  // and the tag stage.
+  logic checking;
+
+  initial checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
+      assert (!(backlog_push && !backlog_pop && backlog_count == 4'(QUEUE_DEPTH)))
+        else $error("ingress lookup backlog overflow");
+      assert (!(lookup_fire && result_valid[result_write] && !(tag_now && result_write == result_read)))
+        else $error("ingress lookup results overflow");
+    end
+  end
 
   // skid buffer
   assign ig_ready = ready_q;
@@ -202,100 +411,28 @@ module tog_ingress
     if (head_from_second) begin
       skid_sop[0] <= skid_sop[1];
       skid_eop[0] <= skid_eop[1];
-      skid_t[0] <= skid_t[1];
       skid_sid[0] <= skid_sid[1];
       skid_hdr[0] <= skid_hdr[1];
       skid_data[0] <= skid_data[1];
-      skid_failed[0] <= skid_failed[1];
     end else begin
       skid_sop[0] <= ig_sop;
       skid_eop[0] <= ig_eop;
-      skid_t[0] <= ig_t;
       skid_sid[0] <= ig_sid;
       skid_hdr[0] <= ig_hdr;
       skid_data[0] <= ig_data;
-      skid_failed[0] <= seen_failed;
     end
   end
 
   always_ff @(posedge second_clk) begin
     skid_sop[1] <= ig_sop;
     skid_eop[1] <= ig_eop;
-    skid_t[1] <= ig_t;
     skid_sid[1] <= ig_sid;
     skid_hdr[1] <= ig_hdr;
     skid_data[1] <= ig_data;
-    skid_failed[1] <= seen_failed;
   end
 
-  // Stream lookup, for a waiting sop or else for the beat coming in. Its sid is
-  // chosen a cycle ahead, so that no select sits in front of the compares.
-  logic                   lookup_own;
-  logic [SID_W-1:0]       lookup_sid;
-  logic                   lookup_own_next;
-  logic [SID_W-1:0]       lookup_sid_next;
-  logic                   lookup_hit;
-  logic [NUM_STREAMS-1:0] lookup_select;
-  logic [STREAM_W-1:0]    lookup_stream;
-  logic [1:0]             head_cls;
-
-  assign lookup_own = tag_valid && tag_sop;
-  assign head_cls = tlp_class(skid_hdr[0]);
-
-  always_comb begin
-    if (tag_free)
-      lookup_own_next = tag_load && skid_sop[0];
-    else
-      lookup_own_next = lookup_own;
-    if (lookup_own_next)
-      lookup_sid_next = tag_free ? skid_sid[0] : tag_sid;
-    else if (head_load)
-      lookup_sid_next = head_from_second ? skid_sid[1] : ig_sid;
-    else
-      lookup_sid_next = skid_sid[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      lookup_sid <= '0;
-    else
-      lookup_sid <= lookup_sid_next;
-  end
-
-  tog_sid_lookup #(.NUM_STREAMS(NUM_STREAMS)) u_lookup (
-    .sid(lookup_sid),
-    .tbl_bound,
-    .tbl_sid,
-    .hit(lookup_hit),
-    .select(lookup_select),
-    .stream(lookup_stream)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_hit <= 1'b0;
-      tag_select <= '0;
-      tag_stream <= '0;
-    end else begin
-      tag_hit <= lookup_hit;
-      tag_select <= lookup_select;
-      tag_stream <= lookup_stream;
-    end
-  end
-
-  // Trust is read from the table at the tag, which is unchanged since the lookup. The failed
-  // flags are the ones seen when the sop beat was taken: a fail reaches the table two cycles
-  // after the verdict pins while the sop waits here, and a TLP taken before the fail must be
-  // enqueued and judged by the limit.
-  logic tag_trusted;
-  logic tag_discard;
-
-  assign tag_trusted = tag_t && tag_hit && (|(tag_select & tbl_run));
-  assign tag_discard = tag_trusted && (|(tag_select & tag_failed));
-
-  // lookup stage
-  assign tag_now = tag_valid && tag_sop && tag_fresh && wr_free && (!tlp_busy || complete_now)
-                   && !table_changed;
+  // tag stage
+  assign tag_now = tag_valid && tag_sop && result_ready && wr_free && (!tlp_busy || complete_now);
   assign tag_move = tag_valid && wr_free && (tag_sop ? tag_now : tag_open);
   assign tag_drop = tag_valid && !tag_sop && !tag_open;
   assign tag_free = !tag_valid || tag_move || tag_drop;
@@ -303,12 +440,10 @@ module tog_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= 1'b0;
-      tag_fresh <= 1'b0;
       tag_open <= 1'b0;
     end else begin
       if (tag_free)
         tag_valid <= tag_load;
-      tag_fresh <= tag_load ? !lookup_own : 1'b1;
       if (tag_move && tag_eop)
         tag_open <= 1'b0;
       else if (tag_move && tag_sop)
@@ -336,80 +471,14 @@ module tog_ingress
   always_ff @(posedge tag_clk) begin
     tag_sop <= skid_sop[0];
     tag_eop <= skid_eop[0];
-    tag_t <= skid_t[0];
     tag_sid <= skid_sid[0];
-    tag_cls <= head_cls;
+    tag_cls <= tlp_class(skid_hdr[0]);
     tag_data <= skid_data[0];
   end
 
   always_ff @(posedge tag_hdr_clk) begin
     tag_hdr <= skid_hdr[0];
-    tag_failed <= skid_failed[0];
   end
-
-  // sequence numbers, assigned at the tag
-  logic [NUM_STREAMS*3-1:0]            count_select;
-  logic [NUM_STREAMS*3-1:0][SEQ_W-1:0] seq_count;
-  logic [SEQ_W-1:0]                    seq_current;
-  logic [SEQ_W-1:0]                    seq_next;
-  logic [SEQ_W-1:0]                    posted_current;
-
-  always_comb begin
-    for (int s = 0; s < NUM_STREAMS; s++) begin
-      for (int c = 0; c < 3; c++) begin
-        count_select[s*3 + c] = tag_select[s] && tag_cls == 2'(c);
-      end
-    end
-  end
-
-  always_comb begin
-    seq_current = '0;
-    posted_current = '0;
-    for (int i = 0; i < NUM_STREAMS*3; i++) begin
-      seq_current = seq_current | ({SEQ_W{count_select[i]}} & seq_count[i]);
-    end
-    for (int s = 0; s < NUM_STREAMS; s++) begin
-      posted_current = posted_current | ({SEQ_W{tag_select[s]}} & seq_count[s*3]);
-    end
-  end
-
-  assign seq_next = SEQ_W'(seq_current + 1'b1);
-
-  // The numbers clear from a registered copy of the reset, which keeps the late reset
-  // input off the clock gate enables. No TLP is tagged in the cycle after a reset.
-  logic clear_counts;
-
-  always_ff @(posedge clk) begin
-    clear_counts <= !rst_n;
-  end
-
-  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_count
-    logic count_clk;
-
-    tog_clock_gate u_cg (
-      .clk(clk),
-      .enable(clear_counts || seq_clear[s] || (tag_now && tag_select[s])),
-      .test_mode(test_mode),
-      .gated_clk(count_clk)
-    );
-
-    logic [2:0][SEQ_W-1:0] count_q;
-
-    always_ff @(posedge count_clk) begin
-      for (int c = 0; c < 3; c++) begin
-        if (clear_counts || seq_clear[s])
-          count_q[c] <= '0;
-        else if (count_select[s*3 + c])
-          count_q[c] <= seq_next;
-      end
-    end
-
-    for (genvar c = 0; c < 3; c++) begin : g_class
-      assign seq_count[s*3 + c] = count_q[c];
-    end
-  end
-
-  assign last_seq = seq_count;
 
   // TLP context, loaded at the tag
   logic tlp_clk;
@@ -422,15 +491,15 @@ module tog_ingress
   );
 
   always_ff @(posedge tlp_clk) begin
-    tlp_hit <= tag_hit;
-    tlp_stream <= tag_hit ? tag_stream : '0;
-    tlp_trusted <= tag_trusted;
-    tlp_discard <= tag_discard;
+    tlp_hit <= result_head.hit;
+    tlp_stream <= result_head.stream;
+    tlp_trusted <= result_head.trusted;
+    tlp_discard <= result_head.discard;
     tlp_has_data <= tag_hdr[HDR_HAS_DATA];
     tlp_cls <= tag_cls;
     tlp_sid <= tag_sid;
-    tlp_seq <= tag_hit ? seq_next : '0;
-    tlp_pmark <= posted_current;
+    tlp_seq <= result_head.seq;
+    tlp_pmark <= result_head.pmark;
   end
 
   always_ff @(posedge clk) begin
@@ -442,7 +511,7 @@ module tog_ingress
         tlp_busy <= 1'b1;
       else if (complete_now)
         tlp_busy <= 1'b0;
-      cnt_discard <= tag_now && tag_discard;
+      cnt_discard <= tag_now && result_head.discard;
     end
   end
 
@@ -551,13 +620,18 @@ module tog_ingress
     enq_desc.pmark = tlp_pmark;
   end
 
-  // Both TLPs come from flops, so that no ready of the write stage reaches the tracker. A sop
-  // is shown from the cycle its lookup is fresh, whether or not it is tagged then.
-  assign arriving_valid = tlp_busy && tlp_hit;
-  assign arriving_stream = tlp_stream;
-  assign arriving_trusted = tlp_trusted;
-  assign waiting_valid = tag_valid && tag_sop && tag_fresh && tag_hit;
-  assign waiting_stream = tag_stream;
-  assign waiting_trusted = tag_trusted;
+  // streams with a looked-up TLP not yet stored, all from flops
+  always_comb begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      arriving_any[s] = tlp_busy && tlp_hit && tlp_stream == STREAM_W'(s);
+      arriving_trusted[s] = tlp_busy && tlp_hit && tlp_trusted && tlp_stream == STREAM_W'(s);
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (result_valid[e] && result[e].hit && result[e].stream == STREAM_W'(s)) begin
+          arriving_any[s] = 1'b1;
+          arriving_trusted[s] = arriving_trusted[s] | result[e].trusted;
+        end
+      end
+    end
+  end
 
 endmodule

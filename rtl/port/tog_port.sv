@@ -12,11 +12,15 @@ module tog_port
   input  logic [7:0]              scan_in,
   output logic [7:0]              scan_out,
 
+  input  logic                    ig_look_valid,
+  input  logic                    ig_look_t,
+  input  logic [SID_W-1:0]        ig_look_sid,
+  input  logic [7:0]              ig_look_type,
+
   input  logic                    ig_valid,
   output logic                    ig_ready,
   input  logic                    ig_sop,
   input  logic                    ig_eop,
-  input  logic                    ig_t,
   input  logic [SID_W-1:0]        ig_sid,
   input  logic [HDR_W-1:0]        ig_hdr,
   input  logic [DATA_W-1:0]       ig_data,
@@ -67,19 +71,18 @@ module tog_port
   logic [NUM_STREAMS-1:0]         tbl_bound;
   logic [NUM_STREAMS*SID_W-1:0]   tbl_sid;
   logic [NUM_STREAMS-1:0]         tbl_run;
-  logic [NUM_STREAMS-1:0]         tbl_failed;
   logic [NUM_STREAMS-1:0]         tbl_frozen;
+  logic [NUM_STREAMS-1:0]         look_failed;
+  logic                           look_hold;
+  logic [NUM_STREAMS-1:0]         fix_mask;
+  logic [NUM_STREAMS-1:0]         fix_failed;
   logic [NUM_STREAMS-1:0]         seq_clear;
   logic [NUM_STREAMS*3*SEQ_W-1:0] last_seq;
   logic [NUM_STREAMS*3*SEQ_W-1:0] mark;
   logic [NUM_STREAMS-1:0]         held_any;
   logic [NUM_STREAMS-1:0]         held_trusted;
-  logic                           arriving_valid;
-  logic [STREAM_W-1:0]            arriving_stream;
-  logic                           arriving_trusted;
-  logic                           waiting_valid;
-  logic [STREAM_W-1:0]            waiting_stream;
-  logic                           waiting_trusted;
+  logic [NUM_STREAMS-1:0]         arriving_any;
+  logic [NUM_STREAMS-1:0]         arriving_trusted;
 
   // descriptors and headers
   logic                           desc_avail;
@@ -147,22 +150,24 @@ module tog_port
     .ig_ready,
     .ig_sop,
     .ig_eop,
-    .ig_t,
     .ig_sid,
     .ig_hdr,
     .ig_data,
+    .look_valid(ig_look_valid),
+    .look_t(ig_look_t),
+    .look_sid(ig_look_sid),
+    .look_type(ig_look_type),
     .tbl_bound,
     .tbl_sid,
     .tbl_run,
-    .tbl_failed,
+    .look_failed,
+    .look_hold,
+    .fix_mask,
+    .fix_failed,
     .seq_clear,
     .last_seq,
-    .arriving_valid,
-    .arriving_stream,
+    .arriving_any,
     .arriving_trusted,
-    .waiting_valid,
-    .waiting_stream,
-    .waiting_trusted,
     .desc_avail,
     .desc_idx,
     .desc_take,
@@ -251,16 +256,15 @@ module tog_port
     .tbl_bound,
     .tbl_sid,
     .tbl_run,
-    .tbl_failed,
     .tbl_frozen,
     .seq_clear,
     .last_seq,
-    .arriving_valid,
-    .arriving_stream,
+    .look_failed,
+    .look_hold,
+    .fix_mask,
+    .fix_failed,
+    .arriving_any,
     .arriving_trusted,
-    .waiting_valid,
-    .waiting_stream,
-    .waiting_trusted,
     .held_any,
     .held_trusted,
     .mark,

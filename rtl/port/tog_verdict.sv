@@ -5,7 +5,8 @@
 // stream compares its three marks with the verdict's while the lookup runs, which fits lookup
 // and update into one cycle, and while a stream is frozen its mark output holds as the limit.
 // A fail ahead of the numbers is kept until they reach it, and fails the stream again if it
-// enters RUN before then. Outside RUN and while failed, each mark follows its class's numbers.
+// enters RUN before then, counting every fail up to the commit and every number before it.
+// Outside RUN and while failed, each mark follows its class's numbers.
 module tog_verdict
   import tog_pkg::*;
 #(
@@ -39,18 +40,19 @@ module tog_verdict
   output logic [NUM_STREAMS-1:0]         tbl_bound,
   output logic [NUM_STREAMS*SID_W-1:0]   tbl_sid,
   output logic [NUM_STREAMS-1:0]         tbl_run,
-  output logic [NUM_STREAMS-1:0]         tbl_failed,
   output logic [NUM_STREAMS-1:0]         tbl_frozen,
   output logic [NUM_STREAMS-1:0]         seq_clear,
   input  logic [NUM_STREAMS*3*SEQ_W-1:0] last_seq,
 
+  // the ingress lookup
+  output logic [NUM_STREAMS-1:0]         look_failed,
+  output logic                           look_hold,
+  output logic [NUM_STREAMS-1:0]         fix_mask,
+  output logic [NUM_STREAMS-1:0]         fix_failed,
+
   // TLPs in flight
-  input  logic                           arriving_valid,
-  input  logic [STREAM_W-1:0]            arriving_stream,
-  input  logic                           arriving_trusted,
-  input  logic                           waiting_valid,
-  input  logic [STREAM_W-1:0]            waiting_stream,
-  input  logic                           waiting_trusted,
+  input  logic [NUM_STREAMS-1:0]         arriving_any,
+  input  logic [NUM_STREAMS-1:0]         arriving_trusted,
   input  logic [NUM_STREAMS-1:0]         held_any,
   input  logic [NUM_STREAMS-1:0]         held_trusted,
   output logic [NUM_STREAMS*3*SEQ_W-1:0] mark,
@@ -127,7 +129,6 @@ module tog_verdict
   assign tbl_bound = bound;
   assign tbl_sid = sid;
   assign tbl_run = run;
-  assign tbl_failed = failed;
   assign tbl_frozen = frozen;
   assign mark = mark_out;
   assign last = last_seq;
@@ -245,8 +246,6 @@ module tog_verdict
   end
 
   // busy, from the held flags, the TLPs arriving and a short guard after them
-  logic [NUM_STREAMS-1:0]      arriving_any;
-  logic [NUM_STREAMS-1:0]      arriving_trust;
   logic [NUM_STREAMS-1:0][2:0] guard_any;
   logic [NUM_STREAMS-1:0][2:0] guard_trusted;
   logic [NUM_STREAMS-1:0]      busy_any;
@@ -254,12 +253,8 @@ module tog_verdict
 
   always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      arriving_any[s] = (arriving_valid && arriving_stream == STREAM_W'(s))
-                     || (waiting_valid && waiting_stream == STREAM_W'(s));
-      arriving_trust[s] = (arriving_valid && arriving_trusted && arriving_stream == STREAM_W'(s))
-                       || (waiting_valid && waiting_trusted && waiting_stream == STREAM_W'(s));
       busy_any[s] = held_any[s] || guard_any[s] != 3'd0 || arriving_any[s];
-      busy_trusted[s] = held_trusted[s] || guard_trusted[s] != 3'd0 || arriving_trust[s];
+      busy_trusted[s] = held_trusted[s] || guard_trusted[s] != 3'd0 || arriving_trusted[s];
     end
   end
 
@@ -274,7 +269,7 @@ module tog_verdict
 
       if (!rst_n)
         guard_trusted[s] <= 3'd0;
-      else if (arriving_trust[s])
+      else if (arriving_trusted[s])
         guard_trusted[s] <= GUARD_CYCLES;
       else if (guard_trusted[s] != 3'd0)
         guard_trusted[s] <= guard_trusted[s] - 3'd1;
@@ -408,14 +403,50 @@ module tog_verdict
   assign enter_stream = {NUM_STREAMS{entering}} & write_stream;
   assign leave_stream = {NUM_STREAMS{leaving}} & write_stream;
 
-  // entering RUN with a fail still ahead of the numbers
+  // Entering RUN with a fail still ahead of the numbers. The kept fails are taken as they
+  // stand after every fail up to this cycle, the verdict of this cycle ahead of the write,
+  // and after every number taken before it, since no lookup runs in the commit's cycle.
+  logic [2:0][SEQ_W-1:0]  commit_last;
+  logic [2:0][SEQ_W-1:0]  commit_kept;
+  logic [2:0]             commit_pending;
+  logic                   commit_noted;
+  logic                   commit_verdict;
+  logic [2:0]             kept_old;
+  logic [2:0]             kept_noted;
+  logic [2:0]             kept_verdict;
+  logic [2:0]             kept_now;
+  logic [2:0][SEQ_W-1:0]  kept_mark;
   logic [NUM_STREAMS-1:0] refail_stream;
   logic                   refail;
   logic [SEQ_W-1:0]       refail_mark;
 
   always_comb begin
+    commit_last = '0;
+    commit_kept = '0;
+    commit_pending = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        commit_last[c] = commit_last[c] | ({SEQ_W{commit_select[s]}} & last[s*3 + c]);
+        commit_kept[c] = commit_kept[c] | ({SEQ_W{commit_select[s]}} & fail_mark[s*3 + c]);
+        commit_pending[c] = commit_pending[c] | (commit_select[s] & fail_pending[s*3 + c]);
+      end
+    end
+    commit_noted = noted_ahead && (|(noted_select & commit_select));
+    commit_verdict = verdict_usable && !verdict_pass && (|(verdict_select & commit_select));
+    for (int c = 0; c < 3; c++) begin
+      kept_old[c] = commit_pending[c] && commit_kept[c] != commit_last[c];
+      kept_noted[c] = commit_noted && noted_class[c];
+      kept_verdict[c] = commit_verdict && verdict_class_hot[c] && !seq_le(verdict_seq, commit_last[c]);
+      kept_mark[c] = kept_noted[c] ? noted_seq : commit_kept[c];
+      if (kept_verdict[c] && !((kept_old[c] || kept_noted[c]) && !seq_le(kept_mark[c], verdict_seq)))
+        kept_mark[c] = verdict_seq;
+      kept_now[c] = kept_old[c] || kept_noted[c] || kept_verdict[c];
+    end
+  end
+
+  always_comb begin
     for (int s = 0; s < NUM_STREAMS; s++)
-      refail_stream[s] = enter_stream[s] && !binding && (|fail_pending[s*3 +: 3]);
+      refail_stream[s] = enter_stream[s] && !binding && (|kept_now);
   end
 
   assign refail = |refail_stream;
@@ -424,10 +455,26 @@ module tog_verdict
   always_comb begin
     refail_mark = '0;
     for (int c = 2; c >= 0; c--) begin
-      for (int s = 0; s < NUM_STREAMS; s++) begin
-        if (commit_select[s] && fail_pending[s*3 + c])
-          refail_mark = fail_mark[s*3 + c];
-      end
+      if (kept_now[c])
+        refail_mark = kept_mark[c];
+    end
+  end
+
+  // Failed flags for the ingress lookup, as they stand for a sop beat at the pins: a fail
+  // from the third cycle after its verdict pins, a write's own change at once.
+  logic [NUM_STREAMS-1:0] fail_seen;
+
+  assign look_hold = commit_valid;
+  assign fix_mask = bind_stream | enter_stream;
+  assign fix_failed = refail_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_seen <= '0;
+      look_failed <= '0;
+    end else begin
+      fail_seen <= (verdict_fail | data_fail) & ~fix_mask;
+      look_failed <= ((look_failed | fail_seen) & ~fix_mask) | (fix_failed & fix_mask);
     end
   end
 

@@ -1,6 +1,7 @@
 // Top level of andover-tog, the spine around the four partitions.
 // Every link and verdict bit passes one edge station under its pins, and ports 1 and 2
-// pass one more mid-spine station. The register port crosses from reg_clk through the
+// pass one more mid-spine station. A copy of each sop beat as taken at the pins passes
+// stations of its own that never hold it, for the partitions' stream lookup. The register port crosses from reg_clk through the
 // bridge into the register file, which configures the partitions through the fan-out and
 // reads their error events from the log.
 module andover_tog
@@ -139,8 +140,16 @@ module andover_tog
     logic [SEQ_W-1:0]  seq;
   } verdict_t;
 
+  // copy of a sop beat as taken at the pins, for the partition's lookup
+  typedef struct packed {
+    logic              t;
+    logic [SID_W-1:0]  sid;
+    logic [7:0]        fmt_type;
+  } look_t;
+
   localparam int BEAT_W = $bits(beat_t);
   localparam int VERDICT_W = $bits(verdict_t);
+  localparam int LOOK_W = $bits(look_t);
 
   // resets
   logic rst_core_n;
@@ -215,6 +224,11 @@ module andover_tog
   logic [3:0]  part_vd_valid;
   verdict_t    part_vd [4];
 
+  logic [3:0]  edge_look_valid;
+  look_t       edge_look [4];
+  logic [3:0]  part_look_valid;
+  look_t       part_look [4];
+
   // partition side of the spine units
   logic [3:0]                  cfg_valid;
   logic [STREAM_W-1:0]         cfg_stream;
@@ -247,6 +261,16 @@ module andover_tog
     .out_valid(edge_ig_valid[0]),
     .out_ready(edge_ig_ready[0]),
     .out_data(edge_ig_beat[0])
+  );
+
+  tog_verdict_station #(.WIDTH(LOOK_W)) u_edge_lk0 (
+    .clk,
+    .rst_n(rst_core_n),
+    .test_mode,
+    .in_valid(ig0_valid && ig0_ready && ig0_sop),
+    .in_data({ig0_t, ig0_sid, ig0_hdr[127:120]}),
+    .out_valid(edge_look_valid[0]),
+    .out_data(edge_look[0])
   );
 
   tog_verdict_station #(.WIDTH(VERDICT_W)) u_edge_vd0 (
@@ -282,6 +306,8 @@ module andover_tog
   assign edge_ig_ready[0] = part_ig_ready[0];
   assign part_ig_beat[0] = edge_ig_beat[0];
   assign part_vd_valid[0] = edge_vd_valid[0];
+  assign part_look_valid[0] = edge_look_valid[0];
+  assign part_look[0] = edge_look[0];
   assign part_vd[0] = edge_vd[0];
   assign edge_eg_valid[0] = part_eg_valid[0];
   assign part_eg_ready[0] = edge_eg_ready[0];
@@ -298,6 +324,16 @@ module andover_tog
     .out_valid(edge_ig_valid[1]),
     .out_ready(edge_ig_ready[1]),
     .out_data(edge_ig_beat[1])
+  );
+
+  tog_verdict_station #(.WIDTH(LOOK_W)) u_edge_lk1 (
+    .clk,
+    .rst_n(rst_core_n),
+    .test_mode,
+    .in_valid(ig1_valid && ig1_ready && ig1_sop),
+    .in_data({ig1_t, ig1_sid, ig1_hdr[127:120]}),
+    .out_valid(edge_look_valid[1]),
+    .out_data(edge_look[1])
   );
 
   tog_verdict_station #(.WIDTH(VERDICT_W)) u_edge_vd1 (
@@ -341,6 +377,16 @@ module andover_tog
     .out_data(part_ig_beat[1])
   );
 
+  tog_verdict_station #(.WIDTH(LOOK_W)) u_mid_lk1 (
+    .clk,
+    .rst_n(rst_core_n),
+    .test_mode,
+    .in_valid(edge_look_valid[1]),
+    .in_data(edge_look[1]),
+    .out_valid(part_look_valid[1]),
+    .out_data(part_look[1])
+  );
+
   tog_verdict_station #(.WIDTH(VERDICT_W)) u_mid_vd1 (
     .clk,
     .rst_n(rst_core_n),
@@ -374,6 +420,16 @@ module andover_tog
     .out_valid(edge_ig_valid[2]),
     .out_ready(edge_ig_ready[2]),
     .out_data(edge_ig_beat[2])
+  );
+
+  tog_verdict_station #(.WIDTH(LOOK_W)) u_edge_lk2 (
+    .clk,
+    .rst_n(rst_core_n),
+    .test_mode,
+    .in_valid(ig2_valid && ig2_ready && ig2_sop),
+    .in_data({ig2_t, ig2_sid, ig2_hdr[127:120]}),
+    .out_valid(edge_look_valid[2]),
+    .out_data(edge_look[2])
   );
 
   tog_verdict_station #(.WIDTH(VERDICT_W)) u_edge_vd2 (
@@ -417,6 +473,16 @@ module andover_tog
     .out_data(part_ig_beat[2])
   );
 
+  tog_verdict_station #(.WIDTH(LOOK_W)) u_mid_lk2 (
+    .clk,
+    .rst_n(rst_core_n),
+    .test_mode,
+    .in_valid(edge_look_valid[2]),
+    .in_data(edge_look[2]),
+    .out_valid(part_look_valid[2]),
+    .out_data(part_look[2])
+  );
+
   tog_verdict_station #(.WIDTH(VERDICT_W)) u_mid_vd2 (
     .clk,
     .rst_n(rst_core_n),
@@ -452,6 +518,16 @@ module andover_tog
     .out_data(edge_ig_beat[3])
   );
 
+  tog_verdict_station #(.WIDTH(LOOK_W)) u_edge_lk3 (
+    .clk,
+    .rst_n(rst_core_n),
+    .test_mode,
+    .in_valid(ig3_valid && ig3_ready && ig3_sop),
+    .in_data({ig3_t, ig3_sid, ig3_hdr[127:120]}),
+    .out_valid(edge_look_valid[3]),
+    .out_data(edge_look[3])
+  );
+
   tog_verdict_station #(.WIDTH(VERDICT_W)) u_edge_vd3 (
     .clk,
     .rst_n(rst_core_n),
@@ -485,6 +561,8 @@ module andover_tog
   assign edge_ig_ready[3] = part_ig_ready[3];
   assign part_ig_beat[3] = edge_ig_beat[3];
   assign part_vd_valid[3] = edge_vd_valid[3];
+  assign part_look_valid[3] = edge_look_valid[3];
+  assign part_look[3] = edge_look[3];
   assign part_vd[3] = edge_vd[3];
   assign edge_eg_valid[3] = part_eg_valid[3];
   assign part_eg_ready[3] = edge_eg_ready[3];
@@ -498,11 +576,14 @@ module andover_tog
     .test_mode,
     .scan_in(scan_in[7:0]),
     .scan_out(scan_out[7:0]),
+    .ig_look_valid(part_look_valid[0]),
+    .ig_look_t(part_look[0].t),
+    .ig_look_sid(part_look[0].sid),
+    .ig_look_type(part_look[0].fmt_type),
     .ig_valid(part_ig_valid[0]),
     .ig_ready(part_ig_ready[0]),
     .ig_sop(part_ig_beat[0].sop),
     .ig_eop(part_ig_beat[0].eop),
-    .ig_t(part_ig_beat[0].t),
     .ig_sid(part_ig_beat[0].sid),
     .ig_hdr(part_ig_beat[0].hdr),
     .ig_data(part_ig_beat[0].data),
@@ -548,11 +629,14 @@ module andover_tog
     .test_mode,
     .scan_in(scan_in[15:8]),
     .scan_out(scan_out[15:8]),
+    .ig_look_valid(part_look_valid[1]),
+    .ig_look_t(part_look[1].t),
+    .ig_look_sid(part_look[1].sid),
+    .ig_look_type(part_look[1].fmt_type),
     .ig_valid(part_ig_valid[1]),
     .ig_ready(part_ig_ready[1]),
     .ig_sop(part_ig_beat[1].sop),
     .ig_eop(part_ig_beat[1].eop),
-    .ig_t(part_ig_beat[1].t),
     .ig_sid(part_ig_beat[1].sid),
     .ig_hdr(part_ig_beat[1].hdr),
     .ig_data(part_ig_beat[1].data),
@@ -598,11 +682,14 @@ module andover_tog
     .test_mode,
     .scan_in(scan_in[23:16]),
     .scan_out(scan_out[23:16]),
+    .ig_look_valid(part_look_valid[2]),
+    .ig_look_t(part_look[2].t),
+    .ig_look_sid(part_look[2].sid),
+    .ig_look_type(part_look[2].fmt_type),
     .ig_valid(part_ig_valid[2]),
     .ig_ready(part_ig_ready[2]),
     .ig_sop(part_ig_beat[2].sop),
     .ig_eop(part_ig_beat[2].eop),
-    .ig_t(part_ig_beat[2].t),
     .ig_sid(part_ig_beat[2].sid),
     .ig_hdr(part_ig_beat[2].hdr),
     .ig_data(part_ig_beat[2].data),
@@ -648,11 +735,14 @@ module andover_tog
     .test_mode,
     .scan_in(scan_in[31:24]),
     .scan_out(scan_out[31:24]),
+    .ig_look_valid(part_look_valid[3]),
+    .ig_look_t(part_look[3].t),
+    .ig_look_sid(part_look[3].sid),
+    .ig_look_type(part_look[3].fmt_type),
     .ig_valid(part_ig_valid[3]),
     .ig_ready(part_ig_ready[3]),
     .ig_sop(part_ig_beat[3].sop),
     .ig_eop(part_ig_beat[3].eop),
-    .ig_t(part_ig_beat[3].t),
     .ig_sid(part_ig_beat[3].sid),
     .ig_hdr(part_ig_beat[3].hdr),
     .ig_data(part_ig_beat[3].data),
