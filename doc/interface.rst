@@ -40,15 +40,17 @@ Clocks and resets
 
 Each reset pin is synchronized into both clock domains. A reset is in effect in a
 domain from the moment its pin falls until the second rising edge of that
-domain's clock after the pin rises. Every output pin is driven from a flip-flop,
-so it shows the reset from the first rising edge of its own clock after the pin
-falls.
+domain's clock after the pin rises, that edge included. Every output pin is
+driven from a flip-flop, so it shows the reset from the first rising edge of its
+own clock after the pin falls. ``reg_clk`` may stop at any time outside a reset,
+and an access in flight completes once it runs again.
 
 Reset of the core alone
    Every TLP held in the block is lost, and the stream tables, marks, counters,
-   error log and interrupt status return to their reset values (every stream
-   unbound). While the core is in reset, every ``ig<p>_ready`` is low and every
-   ``eg<p>_valid`` is low, and verdicts are ignored. The register port does not
+   error log, interrupt status and interrupt enables return to their reset values
+   (every ``STREAM`` entry reads 0, so every stream is unbound). While the core is
+   in reset, every ``ig<p>_ready`` is low and every ``eg<p>_valid`` is low, and
+   verdicts are ignored. The register port does not
    accept a new request. A request that was already accepted when the core reset
    began is completed with ``reg_ack`` and read data 0, and a write of it may or
    may not have taken effect. The first rising edge of ``clk`` after the reset
@@ -152,7 +154,8 @@ Sequence numbers
    Every TLP of a bound stream, trusted or not, takes the next 16-bit number of
    its stream and class. The first TLP of each class after the stream is bound
    takes number 1. Numbers wrap from 65535 to 0 and are compared modulo 2^16: a
-   is at or below b when (b - a) mod 2^16 is below 2^15.
+   is at or below b when (b - a) mod 2^16 is below 2^15. A verdict exactly 2^15
+   from the number or mark it is compared with is outside this specification.
 
 Release order
    An untrusted TLP leaves in arrival order among the untrusted TLPs of its port,
@@ -167,6 +170,13 @@ Release order
    are free to leave in the same cycle the order is free (round robin). Posted
    TLPs never wait for non-posted or completion TLPs, and untrusted TLPs may pass
    held trusted ones.
+
+   Untrusted TLPs pass held trusted ones, and never wait for a verdict, only while
+   the payload buffer (512 beats) and the header store (256 TLPs) have room. Once
+   held trusted TLPs fill either, ingress stops until a verdict frees room, and the
+   TLPs whose beats the ingress path already holds (at most 6 beats at ports 0 and
+   3, and 8 at ports 1 and 2) wait with it, whatever their trust. A purge's discard of a posted TLP and the release of a later
+   non-posted or completion TLP of its stream may come in either order.
 
 A trusted TLP leaves with ``eg<p>_t`` set. A TLP leaves with exactly its ingress
 header, ``sid`` and data, with the two exceptions under Data errors.
@@ -209,9 +219,12 @@ the failure and freezes the stream: each class keeps its current mark as the
 stream's release limit. A frozen stream is purged. Each of its held trusted TLPs
 above the limit of its class is discarded, and those at or below it still leave.
 A discard does not wait for ``eg<p>_ready`` unless two or more TLPs of its stream
-and class that are to leave are held ahead of it. Passes that arrive while the
-stream is frozen move only the mark, never the limit, so they release nothing
-until the stream enters RUN again.
+and class that are to leave are held ahead of it. Otherwise a purge discards at
+least one payload entry every 5 cycles, plus at most 41 cycles for each TLP of
+its stream held or arriving, counted from the failing verdict at the pins or from
+the ``reg_ack`` of the write that leaves RUN. Purges that overlap on one port are
+counted together. Passes that arrive while the stream is frozen move only the
+mark, never the limit, so they release nothing until the stream enters RUN again.
 
 A pass for a bound stream not in RUN moves the mark. A fail for a stream that is
 not in RUN, or whose failed flag is already set, is counted and has no other
@@ -304,19 +317,22 @@ the new one otherwise.
 
 The busy bits of an entry show why a write would be refused: ``busy`` (some TLP of
 the stream held or arriving) and ``trusted_busy`` (some trusted TLP held, purged or
-arriving).
+arriving). A TLP is arriving from its ``sop`` beat at the pins until it is stored or
+discarded at ingress, and held until its last beat has been read toward egress,
+after which up to 9 beats of it (11 at ports 1 and 2) can still wait for
+``eg<p>_ready``.
 
 Data errors
 -----------
 
 Payload beats carry SEC-DED codes. A single-bit error is corrected and counted.
 A double-bit error in the first beat of a TLP sets the header's EP bit
-(``hdr[110]``) on egress. In a later beat the header has already left, and the
-link has no poison signal, so the beat leaves as read. Both cases are logged with
-the port, stream and payload entry, and if the TLP's stream is bound, in RUN and
-not failed, the stream fails as after a MAC fail. That failure is logged once, as
-the double-bit error. This is a limit of the link that the gate
-cannot remove.
+(``hdr[110]``) on egress, and the beat's data leaves as read. In a later beat the
+header has already left, and the link has no poison signal, so the beat leaves as
+read and nothing on the link marks it. Both cases are logged with the port,
+stream and payload entry, and if the TLP's stream is bound, in RUN and not
+failed, the stream fails as after a MAC fail. That failure is logged once, as the
+double-bit error. This is a limit of the link that the gate cannot remove.
 
 Register port
 -------------
@@ -353,8 +369,10 @@ Every register port signal is synchronous to ``reg_clk``. The handshake has four
 phases: the controller raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable, the block raises ``reg_ack``, the controller lowers
 ``reg_req`` and the block lowers ``reg_ack``. The next request may be raised once
-``reg_ack`` is seen low. An access takes about 16 ``reg_clk`` cycles. Reads of
-unmapped addresses return 0 and writes to them are acknowledged and ignored.
+``reg_ack`` is seen low. An access takes at most 6 ``reg_clk`` cycles plus 20
+``clk`` cycles, from the first ``reg_clk`` edge that samples ``reg_req`` high to the
+edge that raises ``reg_ack``. Reads of unmapped addresses return 0 and writes to
+them are acknowledged and ignored.
 
 Registers
    Addresses are byte addresses. Port ``p`` has its block at ``0x1000 * (p + 1)``.
@@ -400,10 +418,12 @@ Registers
      - ``ECC_INJECT``
      - WO
      - test aid: [3:0] port mask, [5:4] kind (1 single-bit, 2 double-bit),
-       [11:6] beat index ``k``; each selected port flips bit 0 (single) or bits 0
-       and 1 (double) of the first 64-bit word of beat ``k`` of the next TLP with
-       data that it stores, and the arm is dropped if that TLP has ``k`` beats or
-       fewer; a later write replaces an unused arm
+       [11:6] beat index ``k``; each selected port flips bit 0 (``data[0]``,
+       single) or bits 0 and 1 (``data[1:0]``, double) of beat ``k`` of the next
+       TLP with data that its payload buffer stores after the write takes effect
+       (a TLP discarded at ingress is not stored); the arm is dropped if that TLP
+       has ``k`` beats or fewer, kinds 0 and 3 drop the arm, and a later write
+       replaces an unused arm
    * - ``base + 4 * i``
      - ``STREAM[i]``
      - RW
@@ -414,12 +434,15 @@ Registers
      - RO, write clears
      - 32-bit counters, wrapping: 0 verdicts for no bound stream, 1 fails only
        counted, 2 corrected single-bit errors, 3 trusted TLPs discarded at
-       ingress, 4 TLPs released, 5 TLPs discarded by purges
+       ingress, 4 TLPs sent on egress, trusted or not, 5 TLPs discarded by
+       purges
 
-An access to a ``STREAM`` entry is acknowledged after the port's partition has
-taken or refused it. ``IRQ_STATUS`` bits are set by the events that the log
-records, also while the log is full. A status bit set and cleared in one cycle
-stays set.
+Bits not listed read 0, and writes to them are ignored. A counter can run ahead of
+or behind its event at the pins while the event's TLP is still in the block, and
+every counter is exact once the port holds no TLP. An access to a ``STREAM`` entry
+is acknowledged after the port's partition has taken or refused it.
+``IRQ_STATUS`` bits are set by the events that the log records, also while the
+log is full. A status bit set and cleared in one cycle stays set.
 
 Error log
    The log holds 64 entries. It records stream failures, purges on leaving RUN,

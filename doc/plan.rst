@@ -94,6 +94,59 @@ and its data lane carries the first 64 bytes when the TLP has data.
      - ``u_release``
      - queues, eligibility, arbitration, reads, ECC handling, egress buffer
 
+The partition has the ``ig_*``, ``vd_*`` and ``eg_*`` links of one block port,
+as the interface document gives them, and the ports below. ``NUM_STREAMS`` may be
+8 to 32, and only the partition can be built at a value other than 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - 1
+     - core clock, and the core reset retimed in the spine, active low and
+       synchronous to ``clk``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 1, 1, 8, 8
+     - scan, chains stitched after placement
+   * - ``ig_look_valid``, ``ig_look_t``, ``ig_look_sid``, ``ig_look_type``
+     - 1, 1, 8, 8
+     - a one-cycle pulse with ``t``, ``sid`` and ``hdr[127:120]`` of each ``sop``
+       beat taken at the block's pins, passing the stations beside the beats and
+       never held; the TLP is tagged and arriving from the next cycle, and its
+       beats follow on ``ig_*``. A partition used alone is given
+       ``ig_valid && ig_ready && ig_sop``, ``ig_t``, ``ig_sid`` and
+       ``ig_hdr[127:120]`` of the same cycle
+   * - ``cfg_valid``, ``cfg_stream``, ``cfg_value``
+     - 1, 5, 11
+     - a one-cycle pulse with the entry index and bits [10:0] of a ``STREAM``
+       write, one write at a time; it acts on ``sop`` beats on the
+       ``ig_look_*`` pins from the next cycle, as a verdict does from the third
+       cycle after ``vd_valid``
+   * - ``cfg_done``, ``cfg_refused``
+     - 1, 1
+     - the write's answer, a one-cycle pulse three cycles after ``cfg_valid``,
+       with ``cfg_refused`` set if it was refused; the next write may come with it
+   * - ``cfg_inject``, ``cfg_inject_kind``, ``cfg_inject_beat``
+     - 1, 2, 6
+     - a one-cycle pulse with the kind and beat index of an ``ECC_INJECT`` write
+       whose mask selects the port
+   * - ``st_busy``, ``st_trusted_busy``, ``st_failed``, ``st_frozen``
+     - ``NUM_STREAMS`` each
+     - a bit for each entry, as the read-only bits of ``STREAM``
+   * - ``err_valid``, ``err_ready``, ``err_code``, ``err_stream``, ``err_info``
+     - 1, 1, 3, 5, 16
+     - handshake of the error events, with code, entry index and bits [15:0] as
+       the log entry's fields
+   * - ``err_lost``
+     - 1
+     - a pulse for each event dropped
+   * - ``cnt_event``
+     - 6
+     - bit ``k`` a pulse for each event of ``COUNT[k]``
+
 Tagging
 ~~~~~~~
 
@@ -175,7 +228,8 @@ which clears a descriptor whose recorded position was overtaken while it waited
 in the link store.
 
 Trusted TLPs of one queue leave in order, posted TLPs never wait for non-posted
-or completion TLPs, and untrusted TLPs may pass held trusted ones.
+or completion TLPs, and untrusted TLPs may pass held trusted ones while the stores
+have room.
 
 Release pipeline
 ~~~~~~~~~~~~~~~~
@@ -227,7 +281,15 @@ payload entry in the first cycle, because the head's first entry is held in
 flip-flops, and then each next entry from the link array. The discard engine frees
 one entry a cycle without reading the banks and never waits for egress ready
 (DR-6). The two engines share the payload's read port, and neither can starve the
-other.
+other. The read engine has the port first, and a discard that has waited four
+cycles takes it, so a purge frees an entry at least every 5 cycles. A TLP costs
+the discard engine at most 3 cycles more, one when it has no data and two while
+the descriptor free list is full. The arbiter grants a queue that keeps
+requesting at least once in 8 x ceil((3 x ``NUM_STREAMS`` + 1) / 8) cycles, 32 at
+8 streams, because its group waits for each other group and the queue for the
+rest of its group. Adding the 6 cycles from the verdict pins to the first request
+and from a grant to the discard engine gives the interface document's 41 cycles
+a TLP.
 
 The check bytes are computed in the tagger, a cycle ahead of the payload write.
 Address and write data are registered beside each bank, the read data of both
@@ -346,6 +408,17 @@ synchronizer: a request from ``reg_clk`` to ``clk`` and an acknowledge back.
 Address, write data and the write flag stay in ``reg_clk`` flip-flops while the
 request is up, and the read data stays in ``clk`` flip-flops while the
 acknowledge is up, so each is sampled only after its qualifier has crossed.
+
+A ``STREAM`` write is the longest access. From the ``reg_clk`` edge that takes
+the request, the core half needs up to 3 ``clk`` cycles to see it and 2 to load
+the command, the register file 3 to decode it, the fan-out and the tracker 5 to
+take the write and answer, and the register file and bridge 3 more to raise the
+acknowledge, 16 in all. The ``reg_clk`` half sees the acknowledge and raises
+``reg_ack`` within 4 edges, one of them for a synchronizer edge lost to
+metastability. A request raised as soon as ``reg_ack`` falls can wait up to 4
+``clk`` and 2 ``reg_clk`` cycles more while the previous acknowledge clears, which
+gives the bound of 6 ``reg_clk`` plus 20 ``clk`` cycles in the interface document.
+Reads take 10 ``clk`` cycles in the core and other writes 9.
 
 Floorplan
 ---------
