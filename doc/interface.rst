@@ -159,7 +159,12 @@ Sequence numbers
 
 Release order
    An untrusted TLP leaves in arrival order among the untrusted TLPs of its port,
-   and never waits for a verdict. A trusted TLP leaves when all of these hold:
+   and never waits for a verdict. This holds while the payload buffer (512
+   entries) and the header store (256 descriptors) have room. Once held trusted
+   TLPs fill either, ingress stops until a verdict frees room, and the TLPs whose
+   beats the ingress path already holds (at most 6 beats at ports 0 and 3, and 8
+   at ports 1 and 2) wait with it, whatever their trust. A trusted TLP leaves
+   when all of these hold:
 
    * its number is at or below the verified mark of its stream and class;
    * every untrusted TLP of its stream that arrived before it has left;
@@ -169,14 +174,8 @@ Release order
    Trusted TLPs of one stream and class leave in arrival order. Among TLPs that
    are free to leave in the same cycle the order is free (round robin). Posted
    TLPs never wait for non-posted or completion TLPs, and untrusted TLPs may pass
-   held trusted ones.
-
-   Untrusted TLPs pass held trusted ones, and never wait for a verdict, only while
-   the payload buffer (512 beats) and the header store (256 TLPs) have room. Once
-   held trusted TLPs fill either, ingress stops until a verdict frees room, and the
-   TLPs whose beats the ingress path already holds (at most 6 beats at ports 0 and
-   3, and 8 at ports 1 and 2) wait with it, whatever their trust. A purge's discard of a posted TLP and the release of a later
-   non-posted or completion TLP of its stream may come in either order.
+   held trusted ones. A purge's discard of a posted TLP and the release of a
+   later non-posted or completion TLP of its stream may come in either order.
 
 A trusted TLP leaves with ``eg<p>_t`` set. A TLP leaves with exactly its ingress
 header, ``sid`` and data, with the two exceptions under Data errors.

@@ -94,8 +94,9 @@ and its data lane carries the first 64 bytes when the TLP has data.
      - ``u_release``
      - queues, eligibility, arbitration, reads, ECC handling, egress buffer
 
-The partition has the ``ig_*``, ``vd_*`` and ``eg_*`` links of one block port,
-as the interface document gives them, and the ports below. ``NUM_STREAMS`` may be
+The partition has the ``vd_*`` and ``eg_*`` links of one block port and its
+``ig_*`` link without ``t``, as the interface document gives them, and the ports
+below. ``NUM_STREAMS`` may be
 8 to 32, and only the partition can be built at a value other than 8.
 
 .. list-table::
@@ -151,7 +152,19 @@ Tagging
 ~~~~~~~
 
 The ingress tagger looks the stream ID up among the ``NUM_STREAMS`` entries of
-the stream table on the ``sop`` beat. A TLP is trusted only when its T bit is
+the stream table on the ``sop`` beat as it was taken at the block's pins. The
+spine copies ``t``, ``sid`` and Fmt and Type of each such beat into stations of
+their own beside the link's, which never hold them, and the tagger looks the
+copy up a cycle after it reaches the partition. Trust, the discard at ingress
+and the sequence number therefore follow the table as it stood on the ``sop``
+beat at the pins, however long the beat then waits in the link stations or the
+skid buffer, and the TLP counts as arriving from its lookup on. The results wait
+in arrival order, at most seven, until their ``sop`` beats reach the tag stage.
+The commit cycle of a configuration write holds the lookup for that cycle, so
+every TLP looked up before it counts for the refusal rules and every later one
+sees the written entry. The failed flags that the lookup reads take a fail from
+the third cycle after its verdict pins, and a write's own change at once, also
+for copies still waiting for their lookup. A TLP is trusted only when its T bit is
 set, its stream is bound and the stream is in RUN. Every TLP of a bound stream
 takes the next sequence number of its stream and class, trusted or not, because
 the IDE engine counts every TLP of a sub-stream. Numbering starts at 1 with the
@@ -341,8 +354,8 @@ holds.
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
 
-A write to a stream entry reaches the tracker at once and the tagger at the next
-``sop`` beat (DR-6). The write is one of the kinds in the interface document
+A write to a stream entry reaches the tracker at once and applies to every
+``sop`` beat that the tagger looks up after its commit (DR-6). The write is one of the kinds in the interface document
 (Stream configuration), which also gives the refusal rules. The tracker takes the
 decision from the busy state that the scheduler and the tagger report, and the
 spine updates its copy of the table only when the partition accepts the write.
@@ -353,8 +366,10 @@ mark back when the engine had already passed TLPs still waiting in the host
 bridge, and those TLPs would then be held for ever. Loading the live mark alone
 would let verdicts for untrusted TLPs numbered before RUN release new trusted
 ones (DR-3). A stream that enters RUN with a fail pending takes its failed flag
-and its freeze in the same commit, and the marks that the entry loads a cycle
-later become its limits. The failure is logged with the pending fail's mark.
+and its freeze in the same commit. The commit sees every fail up to its own
+cycle, a verdict of that cycle taken ahead of the write, and every number taken
+before it, since no lookup runs in the commit's cycle. The marks that the entry
+loads a cycle later become its limits. The failure is logged with the pending fail's mark.
 Binding clears the pending fails, the failed flag and the freeze, unless the same
 write leaves RUN. A stream failed and then bound again, with its lock state left
 at RUN, would otherwise stay frozen with limits of 0 and discard every trusted
@@ -388,7 +403,7 @@ The spine
      - Job
    * - edge stations
      - one register stage for every link and verdict bit of all four ports,
-       under each port's pins
+       and for the copy of each ``sop`` beat, under each port's pins
    * - mid-spine stations
      - one more stage for ports 1 and 2, at the height of the channels
    * - register bridge
