@@ -112,14 +112,14 @@ below. ``NUM_STREAMS`` may be
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 1, 1, 8, 8
      - scan, chains stitched after placement
-   * - ``ig_look_valid``, ``ig_look_t``, ``ig_look_sid``, ``ig_look_type``
-     - 1, 1, 8, 8
-     - a one-cycle pulse with ``t``, ``sid`` and ``hdr[127:120]`` of each ``sop``
-       beat taken at the block's pins, passing the stations beside the beats and
-       never held; the TLP is tagged and arriving from the next cycle, and its
-       beats follow on ``ig_*``. A partition used alone is given
-       ``ig_valid && ig_ready && ig_sop``, ``ig_t``, ``ig_sid`` and
-       ``ig_hdr[127:120]`` of the same cycle
+   * - ``ig_look_valid``, ``ig_look_t``, ``ig_look_sid``, ``ig_look_class``
+     - 1, 1, 8, 2
+     - a one-cycle pulse with ``t``, ``sid`` and the class of each ``sop`` beat
+       taken at the block's pins, passing the stations beside the beats and
+       never held; the TLP is looked up and arriving from the next cycle, and
+       its beats follow on ``ig_*``. A partition used alone is given
+       ``ig_valid && ig_ready && ig_sop``, ``ig_t``, ``ig_sid`` and the class of
+       ``ig_hdr`` of the same cycle
    * - ``cfg_valid``, ``cfg_stream``, ``cfg_value``
      - 1, 5, 11
      - a one-cycle pulse with the entry index and bits [10:0] of a ``STREAM``
@@ -153,7 +153,7 @@ Tagging
 
 The ingress tagger looks the stream ID up among the ``NUM_STREAMS`` entries of
 the stream table on the ``sop`` beat as it was taken at the block's pins. The
-spine copies ``t``, ``sid`` and Fmt and Type of each such beat into stations of
+spine copies ``t``, ``sid`` and the class of each such beat into stations of
 their own beside the link's, which never hold them, and the tagger looks the
 copy up a cycle after it reaches the partition. Trust, the discard at ingress
 and the sequence number therefore follow the table as it stood on the ``sop``

@@ -8,7 +8,7 @@ set other_layers {M4 M6}
 # South to north, as the east instances' buses arrive: the copy of the sop beats,
 # ingress, verdict, egress, each field in turn and each bus from bit 0.
 set link_order {
-  ig_look_valid ig_look_t ig_look_sid ig_look_type
+  ig_look_valid ig_look_t ig_look_sid ig_look_class
   ig_valid ig_ready ig_sop ig_eop ig_sid ig_hdr ig_data
   vd_valid vd_pass vd_class vd_sid vd_seq
   eg_valid eg_ready eg_sop eg_eop eg_t eg_sid eg_hdr eg_data

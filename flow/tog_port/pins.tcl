@@ -88,7 +88,7 @@ proc place_in_order {ports slots dbu} {
 # south to north, the copy of the sop beats, the ingress link, the verdict
 # input, then the egress link.
 set link_ports [concat \
-  [ports_in_order $block ig_ {look_valid look_t look_sid look_type valid ready sop eop sid hdr data}] \
+  [ports_in_order $block ig_ {look_valid look_t look_sid look_class valid ready sop eop sid hdr data}] \
   [ports_in_order $block vd_ {valid pass class sid seq}] \
   [ports_in_order $block eg_ {valid ready sop eop t sid hdr data}]]
 place_in_order $link_ports \

@@ -1,6 +1,6 @@
 // Ingress tagger: stream lookup, trust, class and sequence numbers of every TLP.
 // The lookup runs on the copy of each sop beat that the spine took at the block's pins
-// (look_*), so trust, the discard at ingress and the number follow the table as it stood on
+// (look_*, with the class decoded there), so trust, the discard at ingress and the number follow the table as it stood on
 // that beat, however long the beat itself then waits. Results queue in arrival order until
 // their sop beats reach the tag stage. The commit cycle of a configuration write holds the
 // lookup, so every lookup before it counts for the refusal rules and every later one sees the
@@ -27,7 +27,7 @@ module tog_ingress
   input  logic                    look_valid,
   input  logic                    look_t,
   input  logic [SID_W-1:0]        look_sid,
-  input  logic [7:0]              look_type,
+  input  logic [1:0]              look_class,
 
   // stream table, from the tracker
   input  logic [NUM_STREAMS-1:0]  tbl_bound,
@@ -158,7 +158,7 @@ module tog_ingress
   always_ff @(posedge clk) begin
     look_q.t <= look_t;
     look_q.sid <= look_sid;
-    look_q.cls <= tlp_class({look_type, {(HDR_W - 8){1'b0}}});
+    look_q.cls <= look_class;
     look_q.failed <= fixed(look_failed);
   end
 

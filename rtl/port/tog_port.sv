@@ -15,7 +15,7 @@ module tog_port
   input  logic                    ig_look_valid,
   input  logic                    ig_look_t,
   input  logic [SID_W-1:0]        ig_look_sid,
-  input  logic [7:0]              ig_look_type,
+  input  logic [1:0]              ig_look_class,
 
   input  logic                    ig_valid,
   output logic                    ig_ready,
@@ -156,7 +156,7 @@ module tog_port
     .look_valid(ig_look_valid),
     .look_t(ig_look_t),
     .look_sid(ig_look_sid),
-    .look_type(ig_look_type),
+    .look_class(ig_look_class),
     .tbl_bound,
     .tbl_sid,
     .tbl_run,
