@@ -414,11 +414,11 @@ module tog_verdict
   logic [2:0]             kept_old;
   logic [2:0]             kept_noted;
   logic [2:0]             kept_verdict;
+  logic [2:0]             verdict_further;
   logic [2:0]             kept_now;
   logic [2:0][SEQ_W-1:0]  kept_mark;
   logic [NUM_STREAMS-1:0] refail_stream;
   logic                   refail;
-  logic [SEQ_W-1:0]       refail_mark;
 
   always_comb begin
     commit_last = '0;
@@ -437,9 +437,16 @@ module tog_verdict
       kept_old[c] = commit_pending[c] && commit_kept[c] != commit_last[c];
       kept_noted[c] = commit_noted && noted_class[c];
       kept_verdict[c] = commit_verdict && verdict_class_hot[c] && !seq_le(verdict_seq, commit_last[c]);
-      kept_mark[c] = kept_noted[c] ? noted_seq : commit_kept[c];
-      if (kept_verdict[c] && !((kept_old[c] || kept_noted[c]) && !seq_le(kept_mark[c], verdict_seq)))
+      if (kept_noted[c])
+        verdict_further[c] = seq_le(noted_seq, verdict_seq);
+      else
+        verdict_further[c] = !kept_old[c] || seq_le(commit_kept[c], verdict_seq);
+      if (kept_verdict[c] && verdict_further[c])
         kept_mark[c] = verdict_seq;
+      else if (kept_noted[c])
+        kept_mark[c] = noted_seq;
+      else
+        kept_mark[c] = commit_kept[c];
       kept_now[c] = kept_old[c] || kept_noted[c] || kept_verdict[c];
     end
   end
@@ -450,15 +457,6 @@ module tog_verdict
   end
 
   assign refail = |refail_stream;
-
-  // the lowest class's fail is logged
-  always_comb begin
-    refail_mark = '0;
-    for (int c = 2; c >= 0; c--) begin
-      if (kept_now[c])
-        refail_mark = kept_mark[c];
-    end
-  end
 
   // Failed flags for the ingress lookup, as they stand for a sop beat at the pins: a fail
   // from the third cycle after its verdict pins, a write's own change at once.
@@ -712,7 +710,8 @@ module tog_verdict
   logic                         config_event;
   logic                         config_refused;
   logic                         config_refail;
-  logic [SEQ_W-1:0]             config_fail_mark;
+  logic [2:0]                   config_kept;
+  logic [2:0][SEQ_W-1:0]        config_kept_mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -725,7 +724,8 @@ module tog_verdict
     if (commit_valid) begin
       config_refused <= refused;
       config_refail <= refail;
-      config_fail_mark <= refail_mark;
+      config_kept <= kept_now;
+      config_kept_mark <= kept_mark;
     end
   end
 
@@ -734,8 +734,10 @@ module tog_verdict
       event_code[0] = ERR_REFUSED;
       event_info[0] = 16'(commit_value);
     end else if (config_refail) begin
+      // the lowest class's kept fail is logged
       event_code[0] = ERR_FAIL;
-      event_info[0] = config_fail_mark;
+      event_info[0] = config_kept[0] ? config_kept_mark[0]
+                    : config_kept[1] ? config_kept_mark[1] : config_kept_mark[2];
     end else begin
       event_code[0] = ERR_LEAVE;
       event_info[0] = 16'd0;
