@@ -4,6 +4,7 @@
     "rtl/common/tog_pkg.sv",
     "rtl/port/tog_ecc_pkg.sv",
     "rtl/common/tog_clock_gate.sv",
+    "rtl/common/tog_reset_level_sync.sv",
     "rtl/common/tog_reset_sync.sv",
     "rtl/common/tog_sync.sv",
     "rtl/common/tog_test_mux.sv",

@@ -61,7 +61,7 @@ reason = "addresses are word aligned, and no writable register field lies above 
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only its two-flop synchronizers, one in each clock domain"
+reason = "each reset pin reaches only its two two-flop synchronizers, one in its own clock domain that the pin clears, and one of plain flops in the other domain, where the register bridge keeps running and reads the reset as data"
 
 [[crossing]]
 scheme = "synchroniser"

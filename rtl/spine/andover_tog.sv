@@ -157,7 +157,10 @@ module andover_tog
     .rst_n(rst_core_n)
   );
 
-  tog_reset_sync u_rst_core_reg (
+  // Each half of the register bridge keeps running while the other domain is in reset
+  // and reads that reset as data, so it takes the other pin through plain flops. A level
+  // that falls with the pin could reach its flops on different edges.
+  tog_reset_level_sync u_rst_core_reg (
     .clk(reg_clk),
     .rst_pin_n(rst_n),
     .test_mode,
@@ -171,7 +174,7 @@ module andover_tog
     .rst_n(rst_reg_n)
   );
 
-  tog_reset_sync u_rst_reg_core (
+  tog_reset_level_sync u_rst_reg_core (
     .clk,
     .rst_pin_n(reg_rst_n),
     .test_mode,

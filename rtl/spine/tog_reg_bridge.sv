@@ -4,7 +4,9 @@
 // the register file and raises an acknowledge level with the read data held in flops.
 // Both levels return to zero before the next request is taken, so an acknowledge always
 // answers its own request. The handshake flops of each half are cleared by both resets,
-// each reset seen through the synchronizer of that half's domain.
+// each reset seen through a synchronizer in that half's clock. A half keeps running while
+// the other domain is in reset, so the other domain's reset (reg_core_rst_n,
+// core_reg_rst_n) must come from flops of this half's clock that the pin does not clear.
 module tog_reg_bridge (
   // register clock side
   input  logic        reg_clk,
@@ -117,8 +119,8 @@ module tog_reg_bridge (
       request_q <= 1'b0;
   end
 
-  // A core reset answers the access in flight at once with data 0, because the core
-  // half has been cleared and will never acknowledge it.
+  // A core reset answers the access in flight with data 0 as soon as this half sees it,
+  // because the core half has been cleared and will never acknowledge it.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       reg_state_q <= REG_IDLE;
