@@ -40,7 +40,10 @@ Clocks and resets
 
 Each reset pin is synchronized into both clock domains. A reset is in effect in a
 domain from the moment its pin falls until the second rising edge of that
-domain's clock after the pin rises, that edge included. Every output pin is
+domain's clock after the pin rises, that edge included. The other domain sees
+the pin through flip-flops with no asynchronous clear, so a reset pin must stay
+low for longer than one period of the other clock (4 ns for ``rst_n``, 740.7 ps
+for ``reg_rst_n``). Every output pin is
 driven from a flip-flop, so it shows the reset from the first rising edge of its
 own clock after the pin falls. ``reg_clk`` may stop at any time outside a reset,
 and an access in flight completes once it runs again.
@@ -53,7 +56,9 @@ Reset of the core alone
    verdicts are ignored. The register port does not
    accept a new request. A request that was already accepted when the core reset
    began is completed with ``reg_ack`` and read data 0, and a write of it may or
-   may not have taken effect. The first rising edge of ``clk`` after the reset
+   may not have taken effect. The register port sees the core reset from the
+   second or third ``reg_clk`` edge after ``rst_n`` falls, and a request accepted
+   before then is completed the same way. The first rising edge of ``clk`` after the reset
    ends may carry a valid ingress beat or a verdict. ``ig<p>_ready`` rises within
    8 cycles, and the register port accepts a request from the first
    ``reg_clk`` edge after its own view of the core reset ends.
