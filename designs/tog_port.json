@@ -9,6 +9,7 @@
     "rtl/port/tog_allocator.sv",
     "rtl/port/tog_ecc_decode.sv",
     "rtl/port/tog_ecc_encode.sv",
+    "rtl/port/tog_event_queue.sv",
     "rtl/port/tog_first_one.sv",
     "rtl/port/tog_hdrlink.sv",
     "rtl/port/tog_ingress.sv",

@@ -732,126 +732,30 @@ module tog_verdict
     end
   end
 
-  // Event queue, entry 0 is the oldest and drives the outputs. The take is registered
-  // because err_ready arrives late, so err_valid drops for one cycle after each take
-  // while the queue moves up.
-  localparam int FIFO_DEPTH = 8;
+  // Queue depth, from the spine's service order. The log grants one of the four ports' skid
+  // stations a cycle, round robin, so with every port busy this one is served every fourth
+  // cycle, the first time at worst three cycles after its station holds an event. A burst of N
+  // fails on consecutive cycles with a refused write and a double-bit error beside them brings
+  // N + 2 events. When the last fail arrives, the station has taken 3 + (N - 8) / 4 of them (its
+  // two entries, then one a grant, with its ready a cycle behind) and the output register holds
+  // one, which leaves N + 2 - 3 - (N - 8) / 4 - 1 = N - N / 4 for the ring, 6 at 8 streams and
+  // 24 at 32. The depth leaves no margin, and one entry less loses an event in such a burst.
+  localparam int EVENT_DEPTH = NUM_STREAMS - NUM_STREAMS / 4;
 
-  typedef struct packed {
-    logic [2:0]          code;
-    logic [STREAM_W-1:0] stream;
-    logic [15:0]         info;
-  } event_t;
-
-  event_t [FIFO_DEPTH-1:0] fifo_entry;
-  logic [3:0]              fifo_count;
-  logic                    taken;
-  logic                    fifo_pop;
-  logic [2:0][3:0]         slot;
-  logic [3:0]              event_count;
-  logic [3:0]              total;
-  logic [3:0]              kept_total;
-  logic [3:0]              count_next;
-  logic [1:0]              lost_now;
-  logic [2:0]              lost_pending;
-  logic [3:0]              lost_total;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      taken <= 1'b0;
-      err_valid <= 1'b0;
-    end else begin
-      taken <= err_valid && err_ready;
-      err_valid <= !(err_valid && err_ready) && count_next != 4'd0;
-    end
-  end
-
-  assign fifo_pop = taken;
-
-  // new events line up behind the stored ones, and a pop shifts the line down by one
-  event_t [FIFO_DEPTH:0]   line_entry;
-  logic [FIFO_DEPTH-1:0]   line_new;
-
-  always_comb begin
-    slot[0] = fifo_count;
-    slot[1] = 4'(fifo_count + 4'(logged_valid[0]));
-    slot[2] = 4'(fifo_count + 4'(logged_valid[0]) + 4'(logged_valid[1]));
-    event_count = 4'(4'(logged_valid[0]) + 4'(logged_valid[1]) + 4'(logged_valid[2]));
-    total = 4'(fifo_count + event_count);
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      line_entry[i] = fifo_entry[i];
-      line_new[i] = 1'b0;
-      for (int k = 0; k < 3; k++) begin
-        if (logged_valid[k] && slot[k] == 4'(i)) begin
-          line_entry[i] = '{code: logged_code[k], stream: logged_stream[k], info: logged_info[k]};
-          line_new[i] = 1'b1;
-        end
-      end
-    end
-    line_entry[FIFO_DEPTH] = '0;
-    for (int k = 0; k < 3; k++) begin
-      if (logged_valid[k] && slot[k] == 4'(FIFO_DEPTH))
-        line_entry[FIFO_DEPTH] = '{code: logged_code[k], stream: logged_stream[k], info: logged_info[k]};
-    end
-  end
-
-  // what stays once the line is cut to the depth after the pop
-  always_comb begin
-    if (total > 4'(FIFO_DEPTH) + 4'(fifo_pop)) begin
-      kept_total = 4'(FIFO_DEPTH) + 4'(fifo_pop);
-      lost_now = 2'(total - 4'(FIFO_DEPTH) - 4'(fifo_pop));
-    end else begin
-      kept_total = total;
-      lost_now = 2'd0;
-    end
-    count_next = 4'(kept_total - 4'(fifo_pop));
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      fifo_count <= 4'd0;
-    else
-      fifo_count <= count_next;
-  end
-
-  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
-    logic   entry_clk;
-    event_t entry_q;
-
-    tog_clock_gate u_cg (
-      .clk(clk),
-      .enable(fifo_pop || line_new[i]),
-      .test_mode(test_mode),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry_q <= fifo_pop ? line_entry[i + 1] : line_entry[i];
-    end
-
-    assign fifo_entry[i] = entry_q;
-  end
-
-  assign err_code = fifo_entry[0].code;
-  assign err_stream = fifo_entry[0].stream;
-  assign err_info = fifo_entry[0].info;
-
-  // lost events leave one pulse a cycle
-  assign lost_total = 4'(lost_pending) + 4'(lost_now);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost_pending <= 3'd0;
-      err_lost <= 1'b0;
-    end else begin
-      err_lost <= lost_total != 4'd0;
-      if (lost_total == 4'd0)
-        lost_pending <= 3'd0;
-      else if (lost_total > 4'd7)
-        lost_pending <= 3'd7;
-      else
-        lost_pending <= 3'(lost_total - 4'd1);
-    end
-  end
+  tog_event_queue #(.DEPTH(EVENT_DEPTH)) u_events (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .in_valid(logged_valid),
+    .in_code(logged_code),
+    .in_stream(logged_stream),
+    .in_info(logged_info),
+    .err_valid(err_valid),
+    .err_ready(err_ready),
+    .err_code(err_code),
+    .err_stream(err_stream),
+    .err_info(err_info),
+    .err_lost(err_lost)
+  );
 
 endmodule
