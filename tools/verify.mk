@@ -18,7 +18,7 @@ REF_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_220
 # write enable, which the shift does on purpose, so those lines stay in the log only.
 SIM_SUMMARY = grep -v '^warning: ce_in=' $(1) | tail -n 40
 
-.PHONY: xcheck ecc-unit
+.PHONY: xcheck ecc-unit burst-unit
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR) $@
@@ -95,6 +95,29 @@ ecc-unit: $(ECC_SOURCES) tests/ecc/ecc_unit_tb.sv
 	  $(ECC_SOURCES) tests/ecc/ecc_unit_tb.sv > $(VERIFY)/ecc/ecc_unit.log 2>&1 || status=1; \
 	grep -q '^ecc_unit: PASS' $(VERIFY)/ecc/ecc_unit.log || status=1; \
 	tail -n 30 $(VERIFY)/ecc/ecc_unit.log; \
+	exit $$status
+
+# Error bursts: the partition at 32 streams with every stream failed at once, and
+# four ports' trackers into the spine's error log at every NUM_STREAMS from 8 to 32.
+# A copy of the RTL elsewhere can replace ours (BURST_RTL=DIR). Each log must end
+# with its bench's PASS line, so a run that stops early fails.
+BURST_RTL ?= rtl
+BURST_SEED ?= 1
+BURST_PACKAGES = $(BURST_RTL)/common/tog_pkg.sv $(BURST_RTL)/port/tog_ecc_pkg.sv
+BURST_SOURCES = $(BURST_PACKAGES) \
+  $(filter-out $(BURST_PACKAGES),$(wildcard $(BURST_RTL)/common/*.sv $(BURST_RTL)/port/*.sv)) \
+  $(BURST_RTL)/spine/tog_skid_station.sv $(BURST_RTL)/spine/tog_error_log.sv
+BURST_MODELS = tb/models/ICGx1_ASAP7_75t_R.sv tests/burst/fakeram_models.sv
+
+burst-unit: $(BURST_SOURCES) $(BURST_MODELS) tests/burst/burst_tb.sv tests/burst/burst_spine_tb.sv
+	mkdir -p $(VERIFY)/burst
+	status=0; \
+	for bench in burst burst_spine; do \
+	  $(POPPY) sim --top $${bench}_tb --threads $(THREADS) --seed $(BURST_SEED) \
+	    $(BURST_SOURCES) $(BURST_MODELS) tests/burst/$${bench}_tb.sv > $(VERIFY)/burst/$$bench.log 2>&1 || status=1; \
+	  tail -n 1 $(VERIFY)/burst/$$bench.log | grep -q "^$$bench: PASS$$" || status=1; \
+	  grep -v ': warning: ' $(VERIFY)/burst/$$bench.log | tail -n 20; \
+	done; \
 	exit $$status
 
 # Equivalence of a level's netlist with its RTL. The stages that guide eqcheck
