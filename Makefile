@@ -58,7 +58,7 @@ early: place-tog_port place-andover_tog
 checks: check-tog_port check-andover_tog
 
 # scan shift through every chain, unknown outputs after reset, netlist against RTL
-verify: scan-sim-tog_port scan-sim-andover_tog xcheck ecc-unit equivalence-tog_port equivalence-scan-tog_port equivalence-scan-andover_tog
+verify: scan-sim-tog_port scan-sim-andover_tog xcheck ecc-unit burst-unit equivalence-tog_port equivalence-scan-tog_port equivalence-scan-andover_tog
 
 # Sign-off's layout and timing checks on each routed level. A miss that
 # signoff/pending lists leaves the verdict open, and any other fails the run.
@@ -131,7 +131,7 @@ ci:
 
 # mutants beside the testbench of each level and coverage
 ci-simulation:
-	$(call beside,mutants,ci-mutants,ci-bench-andover_tog ci-bench-tog_port coverage ecc-unit)
+	$(call beside,mutants,ci-mutants,ci-bench-andover_tog ci-bench-tog_port coverage ecc-unit burst-unit)
 
 ci-bench-tog_port ci-bench-andover_tog: ci-bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/bench_$*
