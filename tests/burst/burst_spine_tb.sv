@@ -50,7 +50,6 @@ module burst_spine_case
     logic [NUM_STREAMS-1:0]         tbl_bound;
     logic [NUM_STREAMS*SID_W-1:0]   tbl_sid;
     logic [NUM_STREAMS-1:0]         tbl_run;
-    logic [NUM_STREAMS-1:0]         tbl_failed;
     logic [NUM_STREAMS-1:0]         tbl_frozen;
     logic [NUM_STREAMS-1:0]         seq_clear;
     logic [NUM_STREAMS*3*SEQ_W-1:0] mark;
@@ -79,16 +78,15 @@ module burst_spine_case
       .tbl_bound(tbl_bound),
       .tbl_sid(tbl_sid),
       .tbl_run(tbl_run),
-      .tbl_failed(tbl_failed),
       .tbl_frozen(tbl_frozen),
       .seq_clear(seq_clear),
       .last_seq({(NUM_STREAMS * 3){16'd1}}),
-      .arriving_valid(1'b0),
-      .arriving_stream('0),
-      .arriving_trusted(1'b0),
-      .waiting_valid(1'b0),
-      .waiting_stream('0),
-      .waiting_trusted(1'b0),
+      .look_failed(),
+      .look_hold(),
+      .fix_mask(),
+      .fix_failed(),
+      .arriving_any('0),
+      .arriving_trusted('0),
       .held_any(held_any),
       .held_trusted('0),
       .mark(mark),

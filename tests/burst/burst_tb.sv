@@ -89,18 +89,16 @@ module burst_tb;
   logic [7:0]             scan_out;
   logic [5:0]             cnt_event;
 
-  // Copies of each sop beat as the partition takes it at its pins, for its ig_look_* inputs.
-  // The partition does not have those inputs yet. Once it does, these four connect in the
-  // instance below.
+  // the copy of each sop beat, as a partition used alone is given it
   logic                   ig_look_valid;
   logic                   ig_look_t;
   logic [SID_W-1:0]       ig_look_sid;
-  logic [7:0]             ig_look_type;
+  logic [1:0]             ig_look_class;
 
   assign ig_look_valid = ig_valid && ig_ready && ig_sop;
   assign ig_look_t = ig_t;
   assign ig_look_sid = ig_sid;
-  assign ig_look_type = ig_hdr[127:120];
+  assign ig_look_class = tlp_class(ig_hdr);
 
   tog_port #(.NUM_STREAMS(NUM_STREAMS)) dut (
     .clk,
@@ -109,11 +107,14 @@ module burst_tb;
     .test_mode(1'b0),
     .scan_in(8'd0),
     .scan_out,
+    .ig_look_valid,
+    .ig_look_t,
+    .ig_look_sid,
+    .ig_look_class,
     .ig_valid,
     .ig_ready,
     .ig_sop,
     .ig_eop,
-    .ig_t,
     .ig_sid,
     .ig_hdr,
     .ig_data,
