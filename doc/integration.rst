@@ -284,7 +284,10 @@ and an output changes no earlier than it.
      -
 
 The register port's 2.0 ns is half the 4.0 ns period of ``reg_clk``. Each reset
-pin reaches only its synchronizers, and the block bounds that path to one core
+pin reaches only its synchronizers: one with asynchronous clear in its own
+domain, and two plain flip-flops in the other, where the register bridge keeps
+running. A reset pulse must therefore outlast one period of the other clock.
+The block bounds the pin's path to its synchronizers to one core
 period (740.7 ps) with no hold check, so in mode ``func`` the die owes the reset
 pins no timing.
 Every input was timed with a ``BUFx2_ASAP7_75t_L`` driving it and every output
@@ -479,8 +482,8 @@ Test
 shift both are 1, and the tester drives ``clk`` and ``reg_clk`` at 10 ns
 (100 MHz). With ``test_mode`` set, every clock gate is open through its test
 enable, and each reset synchronizer passes its pin straight through, so the reset
-pins act at once on the flip-flops behind them. The synchronizers' eight
-flip-flops are the only ones left off the chains. No chain mixes the two clocks,
+pins act at once on the flip-flops behind them. The four flip-flops of the two
+synchronizers with asynchronous clear are the only ones left off the chains. No chain mixes the two clocks,
 so there are no lockup latches. In shift every port is timed at 3.0 ns, input
 and output, against the tester's clocks: the register port, ``reg_rst_n`` and
 chain 38 against ``reg_clk``, and every other port against ``clk``.

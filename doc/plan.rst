@@ -388,8 +388,12 @@ link has no poison signal, so the beat leaves as read (DR-12). Either way the
 event is logged, and a bound stream in RUN is failed like a MAC failure.
 
 Each partition collects its error events (failures, purges on leaving RUN,
-double-bit errors, refused writes) in an eight-entry queue that takes up to three
-events a cycle, and the spine merges the four ports into the 64-entry log.
+double-bit errors, refused writes) in a queue that takes up to three events a
+cycle and passes one a cycle, and the spine merges the four ports into the
+64-entry log, serving them in turn. The queue holds ``NUM_STREAMS - NUM_STREAMS /
+4`` events behind its output register (6 at 8 streams), the least that keeps a
+failure of every stream on consecutive cycles, with a refused write and a
+double-bit error beside it, while all four ports burst at once.
 Verdicts for unbound or non-RUN streams and corrected errors are only counted, so
 normal traffic cannot flood the log (DR-11).
 
