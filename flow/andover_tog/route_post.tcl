@@ -20,13 +20,12 @@ define_process_corner -ext_model_index 0 X
 extract_and_read
 report_modes "detailed route, extracted, before the hold ECO"
 
-# Registers and clock gates that an input port feeds get 40 ps more hold
-# uncertainty in this ECO. The margin was set while flat timing counted the
-# partitions' registers into the ports' reference, which the top's own sign-off
-# leaves out. Flat timing now takes the top's own reference, so the margin is
-# more than flat timing needs, and it stays with this layout (about
-# 8,500 hold cells).
-set port_margin 40
+# Registers and clock gates that an input port feeds get 15 ps more hold
+# uncertainty in this ECO. Flat timing reads these ports against the top's own
+# registers, as this layout does, so their flat hold equals the top's own and
+# the margin only keeps them clear of detailed routing's last moves. A larger
+# one buys hold with hold cells that the slow corner pays for in setup.
+set port_margin 15
 set port_clocks {}
 foreach scene {fast shift_fast} {
   foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
