@@ -24,7 +24,7 @@ tog_port_CHECKS ?= $(foreach check,utilization macros pins layers scan vt,script
 tog_port_PLACE_HOOKS ?= $(addprefix flow/tog_port/,scan_stitch.tcl scan_enable.tcl resize_post.tcl regions.tcl rc.tcl place_report.tcl \
   modes.tcl reports.tcl) constraints/tog_port.shift.sdc tools/tog_port_options.tcl
 tog_port_CTS_HOOKS ?= $(addprefix flow/tog_port/,cts_pre.tcl cts_post.tcl)
-tog_port_ROUTE_HOOKS ?= flow/tog_port/grt_post.tcl flow/tog_port/route_post.tcl
+tog_port_ROUTE_HOOKS ?= flow/tog_port/grt_post.tcl flow/tog_port/route_post.tcl tools/tog_port_routed_repair.tcl
 tog_port_FINAL_HOOKS ?= flow/tog_port/final_post.tcl
 
 # laypnr's own settings for the partition. Its tree builder spends skew on setup
@@ -33,7 +33,8 @@ tog_port_FINAL_HOOKS ?= flow/tog_port/final_post.tcl
 # flow's, so the buffer list is passed on from the layout settings. The options
 # of its repairs are set before global placement and stay in the database.
 tog_port_LAYPNR_SETTINGS ?= CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew 30' \
-  PRE_GLOBAL_PLACE_TCL=$(abspath tools/tog_port_options.tcl)
+  PRE_GLOBAL_PLACE_TCL=$(abspath tools/tog_port_options.tcl) \
+  ROUTED_REPAIR_TCL=$(abspath tools/tog_port_routed_repair.tcl)
 
 andover_tog_SOURCES ?= $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/common/*.sv rtl/spine/*.sv)) rtl/port/tog_port.sv
 andover_tog_SDC ?= constraints/andover_tog.func.sdc
