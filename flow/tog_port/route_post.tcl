@@ -73,3 +73,13 @@ if {$misses >= 2.0} {
   extract_and_read
   report_modes "detailed route, extracted, after the hold ECO"
 }
+
+# Setup ECO. The hold cells of the link inputs leave their ends a few
+# picoseconds short of setup at the slow corner. The router's own repair on the
+# extracted routes sizes and buffers them, routes the changed nets again and
+# keeps a round only if setup, hold and the route hold too.
+if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
+  source $::env(ROUTED_REPAIR_TCL)
+  extract_and_read
+  report_modes "detailed route, extracted, after the setup ECO"
+}
