@@ -235,9 +235,11 @@ module andover_tb;
   int gap_percent [4];
   bit noise [4];
   longint eop_due [4];
+  longint sop_due [4];
 
-  // egress ready, stalled beat
+  // egress ready, stalled beat; with ready_percent at 0, eg_grant beats are still taken
   int ready_percent [4];
+  int eg_grant [4];
   bit stall_prev [4];
   logic stall_sop [4];
   logic stall_eop [4];
@@ -261,6 +263,11 @@ module andover_tb;
   logic [7:0] rv_sid [4][$];
   logic [15:0] rv_seq [4][$];
   int noise_verdict_percent [4];
+  longint timed_at [4];
+  bit timed_pass [4];
+  logic [1:0] timed_class [4];
+  logic [7:0] timed_sid [4];
+  logic [15:0] timed_seq [4];
   tog_tlp pair_tlp [4];
   int pair_delay [4];
   longint pair_due [4];
@@ -293,7 +300,10 @@ module andover_tb;
   logic [4:0] irq_enable;
   int unsigned log_lost;
 
-  // last register access
+  // last register access, the thread that owns the port, and the port whose STREAM and COUNT
+  // accesses alone may start while a case times a write
+  bit reg_owned;
+  int reg_kept_for;
   longint last_raise_cycle;
   longint last_ack_cycle;
   int last_ack_edges;
@@ -469,7 +479,7 @@ module andover_tb;
       return;
     end
     k = cur_beat[p];
-    if (k == 0 && !model[p].sop_allowed(tlp.sid, tlp.t)) begin
+    if (k == 0 && (!model[p].sop_allowed(tlp.sid, tlp.t) || cyc + 1 < sop_due[p])) begin
       ig_valid[p] <= 1'b0;
       return;
     end
@@ -503,6 +513,15 @@ module andover_tb;
     logic [1:0] cls;
     logic [7:0] sid;
     logic [15:0] seq;
+    if (timed_at[p] == cyc + 1) begin
+      vd_valid[p] <= 1'b1;
+      vd_pass[p] <= timed_pass[p];
+      vd_class[p] <= timed_class[p];
+      vd_sid[p] <= timed_sid[p];
+      vd_seq[p] <= timed_seq[p];
+      dv_presented[p] = cyc + 1;
+      return;
+    end
     if (pair_tlp[p] != null && pair_due[p] == cyc + 1) begin
       vd_valid[p] <= 1'b1;
       vd_pass[p] <= pair_pass[p];
@@ -595,6 +614,8 @@ module andover_tb;
           model[p].fail("egress beat changed or withdrawn before eg_ready took it");
       end
       if (eg_valid[p] && eg_ready[p]) begin
+        if (eg_grant[p] > 0)
+          eg_grant[p]--;
         tlp = eg_sop[p] ? lookup_id(eg_hdr[p][95:64]) : null;
         model[p].egress_beat(tlp, eg_sop[p], eg_eop[p], eg_t[p], eg_sid[p], eg_hdr[p], eg_data[p]);
         eg_beats[p]++;
@@ -656,7 +677,7 @@ module andover_tb;
     if (ready_percent[p] >= 100)
       eg_ready[p] <= 1'b1;
     else if (ready_percent[p] <= 0)
-      eg_ready[p] <= 1'b0;
+      eg_ready[p] <= eg_grant[p] > 0;
     else
       eg_ready[p] <= rnd.chance(ready_percent[p]);
   endtask
@@ -795,6 +816,16 @@ module andover_tb;
     dv_seq[p].push_back(seq);
   endfunction
 
+  // verdict at the pins in cycle at, ahead of the port's other verdicts
+  function automatic void timed_verdict(int p, longint at, bit pass, logic [1:0] cls, logic [7:0] sid,
+                                        logic [15:0] seq);
+    timed_at[p] = at;
+    timed_pass[p] = pass;
+    timed_class[p] = cls;
+    timed_sid[p] = sid;
+    timed_seq[p] = seq;
+  endfunction
+
   // ------------------------------------------------------------------
   // register port
 
@@ -813,6 +844,9 @@ module andover_tb;
     string kind;
     kind = we ? "write" : "read";
     rdata = 32'd0;
+    while (reg_owned || (reg_kept_for >= 0 && (addr < 32'h1000 || int'(addr[15:12]) != reg_kept_for + 1)))
+      @(posedge reg_clk);
+    reg_owned = 1'b1;
 
     // A request may rise on the edge that saw the last acknowledge fall.
     if ($realtime != reg_idle_time)
@@ -857,6 +891,7 @@ module andover_tb;
       error($sformatf("reg_ack of 0x%08h stays high after reg_req fell", addr));
     else
       reg_idle_time = $realtime;
+    reg_owned = 1'b0;
   endtask
 
   task automatic reg_access(input bit we, input logic [31:0] addr, input logic [31:0] wdata,
@@ -963,8 +998,7 @@ module andover_tb;
                     hook_seq[p].pop_front());
   endfunction
 
-  task automatic stream_check(int p, int e);
-    logic [31:0] value;
+  task automatic stream_look(int p, int e, output logic [31:0] value);
     longint since;
     bit busy_before;
     bit tbusy_before;
@@ -973,6 +1007,11 @@ module andover_tb;
     tbusy_before = model[p].stream_busy(e, 1'b1, 1'b1);
     reg_read(stream_addr(p, e), value);
     model[p].check_stream_read(e, value, since, busy_before, tbusy_before);
+  endtask
+
+  task automatic stream_check(int p, int e);
+    logic [31:0] value;
+    stream_look(p, e, value);
   endtask
 
   task automatic bind_stream(int p, int e, logic [7:0] sid, logic [1:0] state);
@@ -1116,6 +1155,27 @@ module andover_tb;
     if (status[6:0] != 7'd0)
       error($sformatf("LOG_STATUS holds %0d entries after reading them all", status[6:0]));
     reg_expect(ADDR_LOG_HEAD, 32'd0, "LOG_HEAD of an empty log");
+  endtask
+
+  // The oldest log entry, read and removed when there is one. It must be the event that the
+  // case names, with the given code and info, or absent when the case logs nothing.
+  task automatic log_take(int p, int e, bit want, logic [2:0] code, logic [15:0] info, string where);
+    logic [31:0] entry;
+    reg_read(ADDR_LOG_HEAD, entry);
+    if (entry == 32'd0) begin
+      if (want)
+        error($sformatf("%s: nothing logged, expected code %0d with 0x%04h for entry %0d", where, code, info, e));
+      return;
+    end
+    reg_write(ADDR_LOG_POP, rnd.next());
+    if (!want)
+      error($sformatf("%s: log entry 0x%08h where nothing is logged", where, entry));
+    else if (entry[31:29] != code || int'(entry[28:27]) != p || int'(entry[26:22]) != e || entry[15:0] != info)
+      error($sformatf("%s: log entry 0x%08h, expected code %0d, port %0d, entry %0d and 0x%04h", where, entry,
+                      code, p, e, info));
+    if (!model[int'(entry[28:27])].log_match(entry))
+      error($sformatf("%s: log entry 0x%08h is not the model's next event (%s)", where, entry,
+                      model[int'(entry[28:27])].log_describe()));
   endtask
 
   function automatic void irq_collect();
@@ -2150,7 +2210,6 @@ module andover_tb;
 
   // RUN entry of entry e, which must fail the stream again or not
   task automatic enter_expect(int p, int e, bit refail);
-    cycles(tog_port_model::REFAIL_WINDOW);
     set_state(p, e, RUN, 1'b0);
     if (model[p].st_failed[e] != refail)
       error($sformatf("bench: the model has failed bit %0d after entering RUN, not %0d", model[p].st_failed[e],
@@ -2202,6 +2261,217 @@ module andover_tb;
     if (last.out_cycle == 0 || last.out_cycle - last.eop_cycle > 40)
       error($sformatf("port %0d: %s did not leave at once on its pass given before RUN", p, last.describe()));
   endtask
+
+  // A write to STREAM[e] that enters RUN, raised while the port's verdicts and beats are held
+  // back in the model. The order that the gate took is known only from the read-back.
+  task automatic entry_write_raised(int p, int e, logic [10:0] value, output longint raised);
+    logic [31:0] back;
+    bit acked;
+    model[p].defer_begin();
+    fork
+      begin
+        reg_begin(1'b1, stream_addr(p, e), {21'd0, value}, back, acked);
+        reg_finish(stream_addr(p, e));
+      end
+      begin
+        wait (reg_req === 1'b1);
+        raised = cyc;
+      end
+    join
+  endtask
+
+  // Entry e, bound to sid in CONFIG_LOCKED with its numbers at 0, enters RUN while a fail for
+  // class 0 with mark 3 comes d cycles after the write's request. Either order fails the stream
+  // with mark 3 logged and leaves the same state, and TLP 1 with t set is then discarded at
+  // ingress. Only COUNT[1] tells the orders apart, since the fail is counted when it comes
+  // first, so the model takes the write first and the sweep settles COUNT[1] as a whole.
+  task automatic fail_across_entry(int p, int e, logic [7:0] sid, int d, string where, output tog_tlp first);
+    logic [31:0] value;
+    logic [10:0] write;
+    longint raised;
+    longint presented;
+    write = {RUN, 1'b1, sid};
+    fork
+      entry_write_raised(p, e, write, raised);
+      begin
+        wait (reg_req === 1'b1);
+        timed_verdict(p, cyc + d, 1'b0, POSTED, sid, 16'd3);
+      end
+    join
+    presented = timed_at[p];
+    timed_at[p] = 0;
+    model[p].replay(e, write, presented + 3);
+
+    stream_look(p, e, value);
+    if (value[10:0] != write || !value[18] || !value[19])
+      error($sformatf("%s: STREAM reads 0x%03h, failed %0d, frozen %0d, but in either order the stream fails in RUN",
+                      where, value[10:0], value[18], value[19]));
+    log_take(p, e, 1'b1, 3'd1, 16'd3, where);
+
+    first = send(p, tog_tlp::KIND_MWR, 1, sid, 1'b1);
+    verdict_later(p, 1'b1, POSTED, sid, 16'd4);
+  endtask
+
+  // Entry e, bound to sid in CONFIG_LOCKED, keeps a fail for class 0 with mark 1, and TLP 1 of
+  // the stream with t set has its sop beat d cycles after the request of the write that enters
+  // RUN. Taken before the write, the TLP is untrusted, its number drops the kept fail and the
+  // stream enters RUN clean. Taken after it, the stream fails as it enters RUN with mark 1
+  // logged, and the TLP is discarded at ingress.
+  task automatic number_across_entry(int p, int e, logic [7:0] sid, int d, string where, output bit tlp_first,
+                                     output tog_tlp first);
+    logic [31:0] value;
+    logic [10:0] write;
+    longint raised;
+    longint presented;
+    int n;
+    verdict_now(p, 1'b0, POSTED, sid, 16'd1, presented);
+    cycles(4);
+    write = {RUN, 1'b1, sid};
+    first = make_tlp(p, tog_tlp::KIND_MWR, 1, sid, 1'b1);
+    ready_percent[p] = 0;
+    fork
+      entry_write_raised(p, e, write, raised);
+      begin
+        wait (reg_req === 1'b1);
+        sop_due[p] = cyc + d;
+        send_q[p].push_back(first);
+      end
+    join
+    n = 0;
+    while (first.sop_cycle == 0 && n < 200) begin
+      @(posedge clk);
+      n++;
+    end
+    sop_due[p] = 0;
+    if (first.sop_cycle != raised + d)
+      error($sformatf("bench: %s: the sop beat was taken at cycle %0d, not %0d", where, first.sop_cycle, raised + d));
+
+    reg_read(stream_addr(p, e), value);
+    tlp_first = !value[18];
+    model[p].replay(e, write, tlp_first ? first.sop_cycle + 1 : first.sop_cycle);
+    model[p].check_stream_read(e, value, cyc - 32, 1'b0, 1'b0);
+    if (value[10:0] != write || value[19] != value[18])
+      error($sformatf("%s: STREAM reads 0x%03h, failed %0d, frozen %0d", where, value[10:0], value[18], value[19]));
+    log_take(p, e, !tlp_first, 3'd1, 16'd1, where);
+    ready_percent[p] = 100;
+  endtask
+
+  // TLP 1 of an offset, some cycles after its case: it leaves untrusted or never
+  function automatic void first_judge(tog_tlp first, bit leaves, string where);
+    string seen;
+    if (first == null)
+      return;
+    seen = "left with eg_t set";
+    if (first.out_cycle == 0)
+      seen = "did not leave";
+    if (leaves && (first.out_cycle == 0 || first.out_t))
+      error($sformatf("%s: the stream entered RUN clean, but TLP 1 %s", where, seen));
+    if (!leaves && first.out_cycle != 0)
+      error($sformatf("%s: the stream failed, but TLP 1 with t set left (eg_t %0d)", where, first.out_t));
+  endfunction
+
+  // One sweep, offsets first to first + count - 1 spread over the free entries of two ports of
+  // one kind, with a fresh binding at every offset. Both orders must show up at each port, or
+  // the window misses the write.
+  task automatic entry_sweep(bit numbers, int ports [2], logic [7:0] free [2], int first, int count);
+    string orders;
+    string where;
+    string last_where;
+    string kind;
+    int p;
+    int e;
+    int k;
+    bit tlp_first;
+    bit last_leaves;
+    tog_tlp tlp;
+    tog_tlp last_tlp;
+    int offsets [2];
+    int earlier [2];
+    int unsigned ignored [2];
+    int unsigned discarded [2];
+    logic [31:0] value;
+    logic [7:0] sid;
+    kind = "fail";
+    if (numbers)
+      kind = "TLP 1";
+    orders = "";
+    last_tlp = null;
+    last_leaves = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      offsets[i] = 0;
+      earlier[i] = 0;
+      ignored[i] = model[ports[i]].count[1];
+      discarded[i] = model[ports[i]].count[3];
+    end
+    for (int d = first; d < first + count; d++) begin
+      k = (d - first) % 2;
+      p = ports[k];
+      e = free_entry(free[k], (d - first) / 2);
+      sid = 8'h90 + 8'(d);
+      bind_stream(p, e, sid, LOCKED);
+      first_judge(last_tlp, last_leaves, last_where);
+      offsets[k]++;
+      discarded[k]++;
+      if (numbers) begin
+        where = $sformatf("TLP 1 against RUN entry, port %0d entry %0d, sop %0d cycles after the request", p, e, d);
+        number_across_entry(p, e, sid, d, where, tlp_first, tlp);
+        ignored[k]++;
+        if (tlp_first) begin
+          earlier[k]++;
+          discarded[k]--;
+        end
+        orders = {orders, tlp_first ? "T" : "W"};
+      end
+      else begin
+        where = $sformatf("fail against RUN entry, port %0d entry %0d, fail %0d cycles after the request", p, e, d);
+        fail_across_entry(p, e, sid, d, where, tlp);
+        tlp_first = 1'b0;
+      end
+      last_tlp = tlp;
+      last_leaves = tlp_first;
+      last_where = where;
+    end
+    cycles(40);
+    first_judge(last_tlp, last_leaves, last_where);
+
+    for (int i = 0; i < 2; i++) begin
+      reg_read(count_addr(ports[i], 1), value);
+      if (!numbers) begin
+        earlier[i] = int'(value - ignored[i]);
+        model[ports[i]].count[1] = value;
+        ignored[i] = value;
+        if (earlier[i] < 0 || earlier[i] > offsets[i])
+          error($sformatf("fail sweep, port %0d: COUNT[1] rose by %0d over %0d offsets", ports[i], earlier[i],
+                          offsets[i]));
+      end
+      else if (value != ignored[i]) begin
+        error($sformatf("TLP 1 sweep, port %0d: COUNT[1] is %0d, expected %0d", ports[i], value, ignored[i]));
+      end
+      if (earlier[i] <= 0 || earlier[i] >= offsets[i])
+        error($sformatf("%s sweep from %0d to %0d, port %0d: %s first at %0d of %0d offsets; the window does not cross the write",
+                        kind, first, first + count - 1, ports[i], kind, earlier[i], offsets[i]));
+      reg_read(count_addr(ports[i], 3), value);
+      if (value != discarded[i])
+        error($sformatf("%s sweep, port %0d: COUNT[3] is %0d, expected %0d", kind, ports[i], value, discarded[i]));
+    end
+    if (numbers)
+      $display("TLP 1 swept over the RUN entry, offsets %0d to %0d: %s", first, first + count - 1, orders);
+    else
+      $display("fail swept over the RUN entry, offsets %0d to %0d: counted first at %0d of %0d and %0d of %0d",
+               first, first + count - 1, earlier[0], offsets[0], earlier[1], offsets[1]);
+  endtask
+
+  // the k-th entry of a mask, from entry 0 up
+  function automatic int free_entry(logic [7:0] free, int k);
+    for (int e = 0; e < 8; e++) begin
+      if (free[e]) begin
+        if (k == 0)
+          return e;
+        k--;
+      end
+    end
+    return -1;
+  endfunction
 
   // Outside RUN the mark follows the numbers. After 32,768 TLPs numbered there, a mark left at 0
   // would look half the range ahead of the next number and release it unverified. At one TLP
@@ -2255,7 +2525,6 @@ module andover_tb;
         if (entries[i] != 1 || c == 0)
           verdict_later(p, 1'b0, 2'(c), 8'h60 + 8'(entries[i]), 16'd2 + 16'(c));
     verdict_now(p, 1'b0, POSTED, 8'h61, 16'd2, presented);
-    cycles(tog_port_model::REFAIL_WINDOW);
     foreach (entries[i]) begin
       set_state(p, entries[i], RUN, 1'b0);
       if (!model[p].st_failed[entries[i]])
@@ -2346,12 +2615,14 @@ module andover_tb;
     sid_b = sid_of(1, 0);
     sid_c = sid_of(2, 0);
     entry_after_eop(0, 2);
-    kept_fails(0);
+    fork
+      kept_fails(0);
+      early_fail(3, 3);
+    join
     bind_stream(0, e, sid_a, LOCKED);
     engine[0].set_policy(sid_a, 1'b1, 400, 400, 0);
     bind_stream(1, e, sid_b, LOCKED);
     bind_stream(2, e, sid_c, LOCKED);
-    early_fail(3, 3);
 
     // port 2: steady untrusted traffic
     gen_sids[2].push_back(sid_c);
@@ -2417,6 +2688,11 @@ module andover_tb;
     if ($test$plusargs("wrap"))
       numbers_wrap(3, 6);
     drain(3000);
+
+    // a kept fail against the write that enters RUN, with the log read out first
+    log_check();
+    entry_sweep(1'b0, '{1, 2}, '{8'h6F, 8'h6F}, 11, 8);
+    entry_sweep(1'b1, '{0, 3}, '{8'h6B, 8'hA7}, 9, 10);
     final_checks(1'b1);
   endtask
 
@@ -2463,17 +2739,12 @@ module andover_tb;
     end
   endtask
 
-  task automatic test_rebind();
+  // port 0: covered, untrusted and uncovered TLPs held
+  task automatic rebind_held(int e);
     tog_tlp held [$];
     logic [7:0] sid_old;
     logic [7:0] sid_new;
-    int e;
     bit accepted;
-    watchdog = 60000;
-    e = entry_of(0, 1);
-    rebind_after_fail(3, e);
-
-    // port 0: covered, untrusted and uncovered TLPs held
     sid_old = sid_of(0, 0);
     sid_new = sid_of(0, 1);
     bind_stream(0, e, sid_old, RUN);
@@ -2499,13 +2770,18 @@ module andover_tb;
     set_state(0, e, RUN, 1'b1);
     numbering_check(0, sid_new);
     void'(send(0, tog_tlp::KIND_MWR, 1, sid_old, 1'b1));
+  endtask
 
-    // port 1: all held TLPs purged
+  // port 1: all held TLPs purged
+  task automatic rebind_purged(int e);
+    tog_tlp held [$];
+    logic [7:0] sid_old;
+    logic [7:0] sid_new;
+    bit accepted;
     sid_old = sid_of(1, 0);
     sid_new = sid_of(1, 1);
     bind_stream(1, e, sid_old, RUN);
     ready_percent[1] = 0;
-    held.delete();
     for (int k = 0; k < 30; k++)
       held.push_back(send(1, tog_tlp::KIND_MWR, 1 + k % 2, sid_old, 1'b1));
     wait_stored(held[29]);
@@ -2523,12 +2799,372 @@ module andover_tb;
     if (model[1].st_state[e] != RUN)
       set_state(1, e, RUN, 1'b1);
     numbering_check(1, sid_new);
+  endtask
 
-    // port 2: first bind
-    bind_stream(2, e, sid_of(2, 0), RUN);
-    numbering_check(2, sid_of(2, 0));
+  // The four ports' cases touch only their own port, so they run side by side.
+  task automatic test_rebind();
+    int e;
+    watchdog = 60000;
+    e = entry_of(0, 1);
+    fork
+      rebind_after_fail(3, e);
+      rebind_held(e);
+      rebind_purged(e);
+      begin
+        bind_stream(2, e, sid_of(2, 0), RUN);
+        numbering_check(2, sid_of(2, 0));
+      end
+    join
+    trust_behind();
     drain(3000);
     final_checks(1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // trust at the sop beat, with the TLP held behind the pins
+
+  // outcomes owed by the cases: 0 discarded, 1 leaves trusted, 2 leaves untrusted, 3 held
+  localparam int OWED_DISCARD = 0;
+  localparam int OWED_TRUSTED = 1;
+  localparam int OWED_UNTRUSTED = 2;
+  localparam int OWED_HELD = 3;
+
+  tog_tlp behind_tlp [$];
+  int behind_owed [$];
+  string behind_case [$];
+
+  function automatic void behind_expect(tog_tlp tlp, int owed, string what);
+    behind_tlp.push_back(tlp);
+    behind_owed.push_back(owed);
+    behind_case.push_back(what);
+  endfunction
+
+  // n more beats through the held egress
+  task automatic egress_grant(int p, int n);
+    int waited;
+    eg_grant[p] += n;
+    waited = 0;
+    while (eg_grant[p] > 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (eg_grant[p] > 0)
+      error($sformatf("bench: port %0d: the held egress did not take %0d granted beats", p, eg_grant[p]));
+    eg_grant[p] = 0;
+  endtask
+
+  task automatic ready_low(int p, int n, int limit);
+    int low;
+    int waited;
+    low = 0;
+    waited = 0;
+    while (low < n && waited < limit) begin
+      @(posedge clk);
+      low = ig_ready[p] ? 0 : low + 1;
+      waited++;
+    end
+    if (low < n)
+      error($sformatf("bench: port %0d: ig_ready did not stay low for %0d cycles", p, n));
+  endtask
+
+  // One-beat untrusted TLPs of an unbound stream, back to back into a held egress, until the
+  // ingress stops. Each beat let through the egress then lets one more TLP in at the pins.
+  task automatic back_up(int p);
+    settle(p, 3000);
+    ready_percent[p] = 0;
+    eg_grant[p] = 0;
+    gen_sids[p].delete();
+    gen_unbound[p].delete();
+    gen_unbound[p].push_back(unbound_sid(p, 0));
+    gen_mode[p] = GEN_ONEBEAT;
+    gap_percent[p] = 0;
+    gen_on[p] = 1'b1;
+    ready_low(p, 40, 3000);
+  endtask
+
+  // tlp taken at the pins next, behind the beat already offered
+  task automatic take_behind(int p, tog_tlp tlp);
+    longint taken;
+    int n;
+    int waited;
+    send_q[p].push_back(tlp);
+    n = 0;
+    while (tlp.sop_cycle == 0 && n < 6) begin
+      taken = ig_tlps[p];
+      egress_grant(p, 1);
+      waited = 0;
+      while (ig_tlps[p] == taken && waited < 80) begin
+        @(posedge clk);
+        waited++;
+      end
+      n++;
+    end
+    if (tlp.sop_cycle == 0)
+      error($sformatf("bench: port %0d: %s was not taken at the pins", p, tlp.describe()));
+  endtask
+
+  // The beat offered goes in, and one more step leaves the pins ready with nothing offered, so
+  // that the next sop beat is taken in the cycle the bench picks.
+  task automatic open_pins(int p);
+    longint taken;
+    int waited;
+    int high;
+    gen_on[p] = 1'b0;
+    while (cur[p] != null) begin
+      taken = ig_tlps[p];
+      egress_grant(p, 1);
+      waited = 0;
+      while (ig_tlps[p] == taken && waited < 80) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    egress_grant(p, 1);
+    high = 0;
+    waited = 0;
+    while (high < 2 && waited < 80) begin
+      @(posedge clk);
+      high = ig_ready[p] ? high + 1 : 0;
+      waited++;
+    end
+    if (high < 2)
+      error($sformatf("bench: port %0d: ig_ready did not rise with the pins idle", p));
+  endtask
+
+  // tlp on to the partition's tagger and past it
+  task automatic move_in(int p);
+    egress_grant(p, 8);
+    cycles(16);
+  endtask
+
+  // A fail for the stream d cycles after the sop beat of its completion, which waits behind the
+  // pins. A fail from 3 cycles before the beat finds it at the pins, so the completion is
+  // discarded at ingress. Later, the completion is trusted and, numbered 1 under a pass for 1,
+  // within the frozen limit.
+  task automatic fail_behind(int p, int e, int d);
+    tog_tlp tlp;
+    logic [7:0] sid;
+    longint presented;
+    longint at;
+    sid = 8'hA0 + 8'(p * 16 + e);
+    bind_stream(p, e, sid, RUN);
+    verdict_now(p, 1'b1, COMPLETION, sid, 16'd1, presented);
+    tlp = make_tlp(p, tog_tlp::KIND_CPL, 1, sid, 1'b1);
+    open_pins(p);
+
+    // Read cyc away from the clock edge, where the counter's own process may not have run yet.
+    #(period_ns / 4.0);
+    at = cyc + 8;
+    sop_due[p] = at;
+    timed_verdict(p, at + d, 1'b0, COMPLETION, sid, 16'd2);
+    send_q[p].push_back(tlp);
+    while (tlp.sop_cycle == 0 && cyc < at + 20)
+      @(posedge clk);
+    sop_due[p] = 0;
+    gen_on[p] = 1'b1;
+    if (tlp.sop_cycle != at)
+      error($sformatf("bench: port %0d: the completion was taken at cycle %0d, not %0d", p, tlp.sop_cycle, at));
+    while (cyc < at + d + 4)
+      @(posedge clk);
+    timed_at[p] = 0;
+    move_in(p);
+    behind_expect(tlp, (d <= -3) ? OWED_DISCARD : OWED_TRUSTED,
+                  $sformatf("port %0d, fail %0d cycles after the sop beat of a passed completion", p, d));
+  endtask
+
+  // The completion with t set for 0xC0, bound to entry 3 in RUN with a pass for 1, is the last
+  // TLP taken, and ig_ready stays low for 100 cycles. A fail for mark 2 then freezes the stream
+  // with limit 1, and once the egress takes beats the completion must leave trusted. The egress
+  // is held again afterwards, and the fillers back the ingress up once more.
+  task automatic fail_after_last(int p);
+    tog_tlp tlp;
+    longint presented;
+    longint taken;
+    logic [31:0] value;
+    logic [31:0] start;
+    string seen;
+    reg_read(count_addr(p, 3), start);
+    bind_stream(p, 3, 8'hC0, RUN);
+    verdict_now(p, 1'b1, COMPLETION, 8'hC0, 16'd1, presented);
+    tlp = make_tlp(p, tog_tlp::KIND_CPL, 1, 8'hC0, 1'b1);
+    take_behind(p, tlp);
+    taken = ig_tlps[p];
+    ready_low(p, 100, 400);
+    if (ig_tlps[p] != taken)
+      error($sformatf("bench: port %0d: a TLP was taken after the completion for 0xC0", p));
+    verdict_now(p, 1'b0, COMPLETION, 8'hC0, 16'd2, presented);
+    ready_percent[p] = 100;
+    wait_left(tlp, 400);
+    seen = "left untrusted";
+    if (tlp.out_cycle == 0)
+      seen = "did not leave";
+    if (tlp.out_cycle == 0 || !tlp.out_t)
+      error($sformatf("port %0d: the completion for 0xC0 taken %0d cycles before the fail %s, though at its sop beat its stream was in RUN and not failed and number 1 is within the limit 1",
+                      p, presented - tlp.sop_cycle, seen));
+    reg_read(count_addr(p, 3), value);
+    if (value != start)
+      error($sformatf("port %0d: COUNT[3] went from %0d to %0d over the completion for 0xC0, which is no discard",
+                      p, start, value));
+    ready_percent[p] = 0;
+    ready_low(p, 40, 600);
+  endtask
+
+  // A write to another entry, or to the TLP's own, while the TLP waits behind the pins. With
+  // hold set, ig_ready first stays low for 100 cycles, else the write's request follows the sop
+  // beat by d cycles or the first register clock edge after them.
+  task automatic write_behind(int p, tog_tlp tlp, int e, logic [10:0] value, bit hold, int d, int owed,
+                              string what);
+    bit accepted;
+    longint sop;
+    longint raised;
+    if (!hold) begin
+      while (reg_owned || reg_kept_for >= 0)
+        @(posedge reg_clk);
+      reg_kept_for = p;
+    end
+    take_behind(p, tlp);
+    sop = tlp.sop_cycle;
+    if (hold)
+      ready_low(p, 100, 400);
+    else
+      while (cyc < sop + d)
+        @(posedge clk);
+    if (value[8] != model[p].st_bound[e] || value[7:0] != model[p].st_sid[e])
+      engine[p].reset_counts(value[7:0]);
+    stream_write(p, e, value, 1'b0, accepted);
+    raised = last_raise_cycle;
+    if (!hold)
+      reg_kept_for = -1;
+    if (!accepted)
+      error($sformatf("port %0d: write 0x%03h to STREAM[%0d] refused", p, value, e));
+    move_in(p);
+    behind_expect(tlp, owed, $sformatf("port %0d, %s, request %0d cycles after the sop beat", p, what,
+                                       raised - sop));
+  endtask
+
+  // Entry a is bound to sid in RUN and failed, and the completion for it waits while entry b,
+  // lower, is bound to the same sid. At its sop beat the stream was a's, failed in RUN, so the
+  // completion is discarded at ingress.
+  task automatic bind_below_failed(int p, int a, int b, logic [7:0] sid, bit hold, int d);
+    longint presented;
+    bind_stream(p, a, sid, RUN);
+    verdict_now(p, 1'b0, COMPLETION, sid, 16'd0, presented);
+    cycles(4);
+    write_behind(p, make_tlp(p, tog_tlp::KIND_CPL, 1, sid, 1'b1), b, {UNLOCKED, 1'b1, sid}, hold, d,
+                 OWED_DISCARD, $sformatf("entry %0d bound below the failed entry %0d", b, a));
+  endtask
+
+  // Entry a in RUN and not failed: the completion is trusted through a and held for its pass,
+  // which reaches a only once b is unbound again.
+  task automatic bind_below(int p, int a, int b, logic [7:0] sid, bit hold, int d);
+    bind_stream(p, a, sid, RUN);
+    write_behind(p, make_tlp(p, tog_tlp::KIND_CPL, 1, sid, 1'b1), b, {UNLOCKED, 1'b1, sid}, hold, d,
+                 OWED_HELD, $sformatf("entry %0d bound below entry %0d in RUN", b, a));
+  endtask
+
+  // entry e in CONFIG_LOCKED enters RUN: the completion stays untrusted
+  task automatic enter_behind(int p, int e, logic [7:0] sid, bit hold, int d);
+    bind_stream(p, e, sid, LOCKED);
+    write_behind(p, make_tlp(p, tog_tlp::KIND_CPL, 1, sid, 1'b1), e, {RUN, 1'b1, sid}, hold, d,
+                 OWED_UNTRUSTED, $sformatf("entry %0d entering RUN", e));
+  endtask
+
+  // entry e leaves RUN: the completion, trusted and passed, leaves under the frozen limit
+  task automatic leave_behind(int p, int e, logic [7:0] sid, int d);
+    longint presented;
+    bind_stream(p, e, sid, RUN);
+    verdict_now(p, 1'b1, COMPLETION, sid, 16'd1, presented);
+    write_behind(p, make_tlp(p, tog_tlp::KIND_CPL, 1, sid, 1'b1), e, {LOCKED, 1'b1, sid}, 1'b0, d,
+                 OWED_TRUSTED, $sformatf("entry %0d leaving RUN", e));
+  endtask
+
+  task automatic fails_behind(int p);
+    back_up(p);
+    fail_after_last(p);
+    for (int d = -3; d < 0; d++)
+      fail_behind(p, free_entry(8'h77, d + 3), d);
+  endtask
+
+  // Every port backs its ingress up with the egress held. Ports 0 and 1 start with case 1A and
+  // then sweep a fail across the sop beat of a completion, ports 2 and 3 take the writes, with
+  // the three of case 1B after 100 cycles of ig_ready low. The egress
+  // then drains, and each completion must have had the trust of its sop beat.
+  task automatic trust_behind();
+    tog_tlp tlp;
+    bit accepted;
+    longint presented;
+    string seen;
+    string owed;
+    for (int p = 0; p < 4; p++) begin
+      gen_sids[p].delete();
+      gen_unbound[p].delete();
+    end
+    behind_tlp.delete();
+    behind_owed.delete();
+    behind_case.delete();
+    fork
+      fails_behind(0);
+      fails_behind(1);
+      begin
+        back_up(2);
+        bind_below_failed(2, 3, 2, 8'hB3, 1'b1, 0);
+        enter_behind(2, 4, 8'hB4, 1'b1, 0);
+        bind_below_failed(2, 1, 0, 8'hB1, 1'b0, 0);
+        leave_behind(2, 6, 8'hB6, 6);
+      end
+      begin
+        back_up(3);
+        bind_below(3, 3, 2, 8'hC3, 1'b1, 0);
+        enter_behind(3, 0, 8'hC0, 1'b0, 0);
+        leave_behind(3, 5, 8'hC5, 0);
+      end
+    join
+    for (int p = 0; p < 4; p++) begin
+      ready_percent[p] = 100;
+      gen_on[p] = 1'b0;
+    end
+
+    // The log is read while the fillers drain, since nothing logs meanwhile.
+    fork
+      settle(0, 1200);
+      settle(1, 1200);
+      settle(2, 1200);
+      settle(3, 1200);
+      log_check();
+    join
+    cycles(20);
+    foreach (behind_tlp[i]) begin
+      tlp = behind_tlp[i];
+      case (behind_owed[i])
+        OWED_DISCARD:
+          if (tlp.out_cycle != 0)
+            error($sformatf("%s: the completion left (eg_t %0d), but at its sop beat it was to be discarded at ingress",
+                            behind_case[i], tlp.out_t));
+        OWED_TRUSTED, OWED_UNTRUSTED:
+          if (tlp.out_cycle == 0 || tlp.out_t != (behind_owed[i] == OWED_TRUSTED)) begin
+            seen = $sformatf("left with eg_t %0d", tlp.out_t);
+            if (tlp.out_cycle == 0)
+              seen = "did not leave";
+            owed = "untrusted";
+            if (behind_owed[i] == OWED_TRUSTED)
+              owed = "trusted";
+            error($sformatf("%s: the completion %s, but its sop beat made it %s", behind_case[i], seen, owed));
+          end
+        default:
+          if (tlp.out_cycle != 0)
+            error($sformatf("%s: the completion left before its pass", behind_case[i]));
+      endcase
+    end
+
+    // case 1B's held completion leaves on its pass once entry 2 is unbound
+    stream_write(3, 2, {UNLOCKED, 1'b0, 8'hC3}, 1'b0, accepted);
+    verdict_now(3, 1'b1, COMPLETION, 8'hC3, 16'd1, presented);
+    foreach (behind_tlp[i])
+      if (behind_owed[i] == OWED_HELD) begin
+        wait_left(behind_tlp[i], 200);
+        if (behind_tlp[i].out_cycle == 0 || !behind_tlp[i].out_t)
+          error($sformatf("%s: the completion did not leave trusted on its pass through entry 3", behind_case[i]));
+      end
   endtask
 
   // ------------------------------------------------------------------
@@ -3193,6 +3829,8 @@ module andover_tb;
     irq_status = 5'd0;
     irq_enable = 5'd0;
     log_lost = 0;
+    reg_owned = 1'b0;
+    reg_kept_for = -1;
     last_raise_cycle = 0;
     last_ack_cycle = 0;
     last_ack_edges = 0;
@@ -3233,7 +3871,14 @@ module andover_tb;
       gap_percent[p] = 0;
       noise[p] = 1'b0;
       eop_due[p] = 0;
+      sop_due[p] = 0;
       ready_percent[p] = 100;
+      eg_grant[p] = 0;
+      timed_at[p] = 0;
+      timed_pass[p] = 1'b0;
+      timed_class[p] = 2'd0;
+      timed_sid[p] = 8'd0;
+      timed_seq[p] = 16'd0;
       stall_prev[p] = 1'b0;
       dv_presented[p] = 0;
       noise_verdict_percent[p] = 0;

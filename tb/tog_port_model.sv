@@ -45,11 +45,9 @@ class tog_port_model;
   bit st_tbusy_start [MAX_STREAMS];
   longint st_request_cycle [MAX_STREAMS];
 
-  // A TLP numbered near a write to enter RUN may reach a kept fail before or after the write
-  // takes effect, and the gate numbers a TLP some cycles after its sop beat is taken. Near a
-  // fail or a kept fail's end the stream's failed bit, read back, says which.
-  localparam int REFAIL_WINDOW = 300;
-  longint st_fail_touch [MAX_STREAMS];
+  // Kept fails are decided at the pins: a fail from the third cycle after it is presented, and
+  // its end at the sop beat whose number reaches it. Only a kept fail that changes while a write
+  // to enter RUN is in flight leaves the outcome open, and the failed bit read back decides it.
   bit st_refail_start [MAX_STREAMS];
   bit st_refail_read [MAX_STREAMS];
   bit st_refail_value [MAX_STREAMS];
@@ -71,6 +69,17 @@ class tog_port_model;
   logic [1:0] vd_class [$];
   logic [7:0] vd_sid [$];
   logic [15:0] vd_seq [$];
+
+  // Beats and verdicts held back while the place of a write among them is open. Once the
+  // read-back shows which order the gate took, they are replayed with the write in its place.
+  bit deferring;
+  longint deferred_cycle [$];
+  tog_tlp deferred_tlp [$];
+  int deferred_beat [$];
+  bit deferred_pass [$];
+  logic [1:0] deferred_class [$];
+  logic [7:0] deferred_sid [$];
+  logic [15:0] deferred_seq [$];
 
   // Counters. Discards that may land in COUNT[3] or COUNT[5] are checked as a sum.
   int unsigned count [6];
@@ -161,7 +170,6 @@ class tog_port_model;
       st_busy_start[e] = 1'b0;
       st_tbusy_start[e] = 1'b0;
       st_request_cycle[e] = 0;
-      st_fail_touch[e] = -1000000;
       st_refail_start[e] = 1'b0;
       st_refail_read[e] = 1'b0;
       st_refail_value[e] = 1'b0;
@@ -178,6 +186,14 @@ class tog_port_model;
     vd_class.delete();
     vd_sid.delete();
     vd_seq.delete();
+    deferring = 1'b0;
+    deferred_cycle.delete();
+    deferred_tlp.delete();
+    deferred_beat.delete();
+    deferred_pass.delete();
+    deferred_class.delete();
+    deferred_sid.delete();
+    deferred_seq.delete();
     for (int k = 0; k < 6; k++)
       count[k] = 0;
     discards_in = 0;
@@ -252,6 +268,10 @@ class tog_port_model;
   // verdicts
   function void verdict(bit pass, logic [1:0] cls, logic [7:0] sid, logic [15:0] seq);
     active = 1'b1;
+    if (deferring) begin
+      defer_event(null, 0, pass, cls, sid, seq);
+      return;
+    end
     vd_cycle.push_back(now);
     vd_pass.push_back(pass);
     vd_class.push_back(cls);
@@ -261,6 +281,8 @@ class tog_port_model;
 
   // verdicts taking effect
   function void tick();
+    if (deferring)
+      return;
     while (vd_cycle.size() > 0 && vd_cycle[0] + 3 <= now) begin
       apply_verdict(vd_pass[0], vd_class[0], vd_sid[0], vd_seq[0], vd_cycle[0]);
       void'(vd_cycle.pop_front());
@@ -302,8 +324,6 @@ class tog_port_model;
     end
 
     // a fail ahead of the numbers is kept until they reach it
-    if (!pass)
-      st_fail_touch[e] = now;
     if (!pass && !seq_le(seq, st_last[e][cls]) &&
         (!st_fail_kept[e][cls] || seq_le(st_fail_mark[e][cls], seq))) begin
       st_fail_kept[e][cls] = 1'b1;
@@ -417,6 +437,12 @@ class tog_port_model;
 
   // ingress
   function void ingress_beat(tog_tlp tlp, int k);
+    if (deferring) begin
+      if (k == 0)
+        tlp.sop_cycle = now;
+      defer_event(tlp, k, 1'b0, 2'd0, 8'd0, 16'd0);
+      return;
+    end
     if (k == 0)
       ingress_sop(tlp);
     else if (open_in != tlp)
@@ -443,10 +469,8 @@ class tog_port_model;
     if (e >= 0) begin
       st_last[e][tlp.cls] = st_last[e][tlp.cls] + 16'd1;
       tlp.seq = st_last[e][tlp.cls];
-      if (st_fail_kept[e][tlp.cls] && tlp.seq == st_fail_mark[e][tlp.cls]) begin
+      if (st_fail_kept[e][tlp.cls] && tlp.seq == st_fail_mark[e][tlp.cls])
         st_fail_kept[e][tlp.cls] = 1'b0;
-        st_fail_touch[e] = now;
-      end
       if ((st_state[e] != RUN || st_failed[e]) && seq_le(st_mark[e][tlp.cls], tlp.seq))
         st_mark[e][tlp.cls] = tlp.seq;
       tlp.bind_epoch = st_bind_epoch[e];
@@ -517,6 +541,8 @@ class tog_port_model;
     tog_tlp x;
     int k;
     logic [511:0] want;
+    if (deferring)
+      bench_fault("egress beat while the port's events are held back");
     if (junk_out) begin
       if (sop)
         fail("sop beat inside a TLP");
@@ -606,6 +632,7 @@ class tog_port_model;
       check_untrusted(tlp);
     tlp.status = tog_tlp::LEAVING;
     tlp.out_cycle = now;
+    tlp.out_t = t;
     trace(tlp.sid, $sformatf("egress %s", tlp.describe()));
   endfunction
 
@@ -831,7 +858,7 @@ class tog_port_model;
     new_value = st_pending_value[e];
     if (is_binding(old_value, new_value) || new_value[10:9] != RUN || old_value[10:9] == RUN)
       return 1'b0;
-    return st_refail_start[e] != fail_kept(e) || now - st_fail_touch[e] < longint'(REFAIL_WINDOW);
+    return st_refail_start[e] != fail_kept(e);
   endfunction
 
   function void refail_seen(int e, bit failed);
@@ -951,6 +978,73 @@ class tog_port_model;
     st_sid[e] = new_value[7:0];
     st_bound[e] = new_value[8];
     st_state[e] = new_value[10:9];
+  endfunction
+
+  // events held back
+  function void defer_begin();
+    deferring = 1'b1;
+  endfunction
+
+  function void defer_event(tog_tlp tlp, int k, bit pass, logic [1:0] cls, logic [7:0] sid, logic [15:0] seq);
+    deferred_cycle.push_back(now);
+    deferred_tlp.push_back(tlp);
+    deferred_beat.push_back(k);
+    deferred_pass.push_back(pass);
+    deferred_class.push_back(cls);
+    deferred_sid.push_back(sid);
+    deferred_seq.push_back(seq);
+  endfunction
+
+  // A write accepted at the start of cycle write_at, ahead of that cycle's verdicts and beats.
+  // A verdict presented in cycle v acts in v + 3 and a sop beat in its own cycle, so the write
+  // comes first when write_at is at most v + 3 or the sop's cycle.
+  function void replay(int e, logic [10:0] value, longint write_at);
+    longint last;
+    longint c;
+    int i;
+    bit written;
+    last = now;
+    deferring = 1'b0;
+    c = write_at;
+    if (deferred_cycle.size() > 0 && deferred_cycle[0] < c)
+      c = deferred_cycle[0];
+    if (vd_cycle.size() > 0 && vd_cycle[0] + 3 < c)
+      c = vd_cycle[0] + 3;
+    i = 0;
+    written = 1'b0;
+    while (c <= last) begin
+      now = c;
+      if (!written && c >= write_at) begin
+        write_in_place(e, value);
+        written = 1'b1;
+      end
+      tick();
+      while (i < deferred_cycle.size() && deferred_cycle[i] == c) begin
+        if (deferred_tlp[i] != null)
+          ingress_beat(deferred_tlp[i], deferred_beat[i]);
+        else
+          verdict(deferred_pass[i], deferred_class[i], deferred_sid[i], deferred_seq[i]);
+        i++;
+      end
+      c++;
+    end
+    now = last;
+    if (!written)
+      write_in_place(e, value);
+    deferred_cycle.delete();
+    deferred_tlp.delete();
+    deferred_beat.delete();
+    deferred_pass.delete();
+    deferred_class.delete();
+    deferred_sid.delete();
+    deferred_seq.delete();
+  endfunction
+
+  function void write_in_place(int e, logic [10:0] value);
+    st_pending[e] = 1'b1;
+    st_pending_value[e] = value;
+    st_refail_read[e] = 1'b0;
+    cfg_apply(e, 1'b1);
   endfunction
 
   // stream activity since a cycle

@@ -61,6 +61,7 @@ class tog_tlp;
   longint eop_cycle;
   longint out_cycle;
   longint done_cycle;
+  logic out_t;
 
   // freeze and purge
   logic frozen;
@@ -168,6 +169,7 @@ class tog_tlp;
     eop_cycle = 0;
     out_cycle = 0;
     done_cycle = 0;
+    out_t = 1'b0;
     frozen = 1'b0;
     frozen_ok = 1'b0;
     discard_at_eop = 1'b0;
