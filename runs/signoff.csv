@@ -18,11 +18,11 @@ andover_tog,setup_slack_ns,0.014638
 andover_tog,synth_cells,47507
 andover_tog,timed_endpoints,93501
 andover_tog,wire_length_um,2.38001e+06
-tog_port,bench_cycles,7421
-tog_port,bench_egress_beats_per_cycle,0.893
+tog_port,bench_cycles,7437
+tog_port,bench_egress_beats_per_cycle,0.972
 tog_port,bench_measure_end_ns,4270.9
 tog_port,bench_measure_start_ns,2050.9
-tog_port,bench_onebeat_tlps_per_cycle,0.476
+tog_port,bench_onebeat_tlps_per_cycle,0.533
 tog_port,bench_verdict_latency_cycles,15
 tog_port,cell_area_um2,20354.6
 tog_port,core_area_um2,51295.2
@@ -31,8 +31,8 @@ tog_port,excepted_endpoints,0
 tog_port,exceptions,4
 tog_port,hold_slack_ns,0.00118
 tog_port,period_ns,0.7407
-tog_port,power_mw,103.42
+tog_port,power_mw,104.95
 tog_port,setup_slack_ns,0.005393
-tog_port,synth_cells,91456
+tog_port,synth_cells,92708
 tog_port,timed_endpoints,124572
 tog_port,wire_length_um,1.12317e+06
