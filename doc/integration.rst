@@ -357,13 +357,16 @@ flip-flops while the request is up, and the read data stays in ``clk``
 flip-flops while the acknowledge is up, so each is sampled only after its
 qualifier has crossed. Every crossing is bounded to one core period with no hold
 check. ``reg_clk`` can therefore run at any phase and frequency against ``clk``,
-and its port budgets were closed at 250 MHz. An access takes about 16 ``reg_clk``
-cycles.
+and its port budgets were closed at 250 MHz. An access takes at most 6
+``reg_clk`` cycles plus 20 ``clk`` cycles (Interface of andover-tog, Register
+port).
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each has
-a two-flop synchronizer in each clock domain, four in all, and their eight
-flip-flops are the only ones with an asynchronous reset. Every other flip-flop
-resets synchronously, so the clocks must run while a reset is held. A reset is
+a two-flop synchronizer in each clock domain, four in all. The one in the pin's
+own domain is cleared by the pin, and the four flip-flops of these two are the
+only ones with an asynchronous reset. The one in the other domain is two plain
+flip-flops, since the register bridge's half there keeps running and reads the
+other domain's reset as data. Every other flip-flop resets synchronously, so the clocks must run while a reset is held. A reset is
 in effect in a domain from the moment its pin falls until the second rising edge
 of that domain's clock after the pin rises. Every output is driven from a
 flip-flop and shows the reset from the first rising edge of its own clock after
