@@ -35,4 +35,4 @@ tog_port,power_mw,104.95
 tog_port,setup_slack_ns,0.005393
 tog_port,synth_cells,92708
 tog_port,timed_endpoints,124572
-tog_port,wire_length_um,1.12317e+06
+tog_port,wire_length_um,1.08179e+06
