@@ -313,12 +313,12 @@ clocks to within 0.1 ps of the partition alone, once the common part is taken
 off, but the data 33.5 ps longer, all of it in seven gates behind
 ``live_q[13]``. Slews, loads and the delay calculation of each arc were equal in
 both sessions (OA331x1's C1 to Y: 39.9 ps in, 1.10 fF, a table value of
-35.2 ps). The flat session stored 44.3 ps for that arc, because laypnr times
+35.2 ps). The flat session stored 44.3 ps for that arc, because the layout timer times
 inputs of a gate that it finds carrying one signal as switching together, on a
 netlist read from Verilog. Loaded from the partition's database it does not,
 and neither does sign-off's timer, which takes each arc on its own. With that
 setting off in the flat session (tools/README.rst), the path reads +30.3 ps, as
-the partition alone does. Which inputs laypnr counted as joint there was not
+the partition alone does. Which inputs that timer counted as joint there was not
 found. Loading the cells' LEFs first, or one corner a session, did not change
 the reading. Each corner now has a session of its own anyway, as sign-off times
 them.

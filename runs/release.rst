@@ -156,6 +156,6 @@ Left open
 - CI takes 58.8 minutes against the 30 aimed at.
 - The top's hold ECO keeps 40 ps of port hold margin that flat timing no longer
   needs, about 8,500 hold cells.
-- laypnr's joint-input reading of the flat netlist is turned off for flat
+- The layout timer's joint-input reading of the flat netlist is turned off for flat
   timing, and why it found joint inputs there and not in the partition's own
   database was not found.

@@ -236,3 +236,23 @@ corners. Area is the level's outline.
      - not judged
      - 0
      - 520.4 x 612.4
+   * - ``repairs``, partition
+     - ``tog_port``
+     - layout of the mended RTL with the routed setup ECO, whole sign-off run
+       (record failed on wire length, then recorded)
+     - +3.7 (sign-off)
+     - 0
+     - +10.5
+     - not judged
+     - 0
+     - 198.0 x 264.1
+   * - ``repairs``, top
+     - ``andover_tog``
+     - layout of the mended RTL, whole sign-off run stopped at its slack and
+       electrical failures
+     - -2.7 (sign-off)
+     - -0.004
+     - not judged
+     - not judged
+     - not run
+     - 520.4 x 612.4

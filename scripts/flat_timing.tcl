@@ -47,7 +47,7 @@ proc in_partition {name} {
 
 # {corner mean} over the top's own registers and over all, and the top's own
 # register clock pins with their latency at each corner. The helper gives the
-# latencies as {corner {pin time}} in laypnr, in the session's unit, and as
+# latencies as {corner {pin time}} in the layout tool's timer, in the session's unit, and as
 # {pin {corner seconds}} in OpenSTA.
 proc top_means {clock} {
   set latencies {}

@@ -11,18 +11,20 @@ placed four times.
 
 ![routed top](runs/pictures/andover_tog_routed.png)
 
-Release 1.0 is signed off. From a clean checkout, `make signoff` rebuilt both
-levels to GDS and its own steps all passed (scan shift through all 39 chains,
-the four-state reset check, flat timing with setup +8.7 ps and hold +5.5 ps,
-every partition port group within its budget in all four contexts, and the
-floorplan and scan checks). The whole sign-off runs with `--release` end in
-SIGNOFF PASS at both levels on that build: the partition at f492eb7 and the top
-at 1473983, which differ only in documents and the top's recorded figures.
-Flat timing's two earlier misses were readings of the flat run, not of the
-layout (`runs/port_budgets.rst`). `make signoff` is the project's sign-off
-command, `make handoff` builds the integrator's views, and `runs/release.rst`
-records the release run. CI still takes about 59 minutes against its 30, and
-the open points are listed under Release 1.0 below.
+Release 1.0 is signed off (commit 1473983, below). Since then four breaks of
+the interface specification were mended in the RTL: trust, the discard at
+ingress and the sequence number now follow the stream table as it stood on the
+`sop` beat at the block's pins, a write that enters RUN counts every fail and
+number up to its commit, the partition's error queue keeps a failure of every
+stream with a refused write and a double-bit error beside it at any
+`NUM_STREAMS`, and each half of the register bridge reads the other domain's
+reset through plain synchronizers. Each has a test that fails on release 1.0's
+RTL and passes now. Both levels were laid out again from the mended RTL, and
+that layout is not signed off yet: the partition passes every sign-off check,
+while the top and flat timing miss setup by 2.7 ps and 3.4 ps on the new look
+station of port 3, the top has 5 pins over the slew limit, and the partition's
+placed utilization is 65.5% against 63% +- 2 (`runs/repairs.rst`). CI still
+takes about 59 minutes against its 30.
 
 The tools that synthesize, place and route, simulate and check equivalence,
 with their versions and the step each one runs, are listed in
@@ -42,18 +44,24 @@ every pattern halves). Nothing else in the RTL changed.
 
 ## Targets and results
 
-Figures name the run that gave them (records in `runs/`).
+Figures name the run that gave them (records in `runs/`). Rows of release 1.0
+describe its layout; rows of the mended RTL describe the layout of
+`runs/repairs.rst`, which is not signed off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 740.7 ps | sign-off setup +5.4 ps, hold +1.2 ps at every corner in both modes; routed +2.1 ps and +2.9 ps (flow) | partition's whole sign-off run with `--release`, clean build of f492eb7, `runs/release.rst` |
 | core clock, top | 740.7 ps | sign-off setup +14.6 ps, hold +4.6 ps over every corner in both modes; routed +2.4 ps and +5.5 ps (flow, against the budgeted view) | top's whole sign-off run with `--release`, clean build at 1473983, `runs/release.rst` |
+| core clock, partition, mended RTL | 740.7 ps | sign-off setup +3.7 ps, hold +10.5 ps; routed +3.0 ps (flow) | partition's whole sign-off run, `runs/repairs.rst` |
+| core clock, top, mended RTL | 740.7 ps | sign-off setup -2.7 ps on `ig3_hdr[121]` to `u_edge_lk3`, a listed miss | top's whole sign-off run, stopped, `runs/repairs.rst` |
+| core clock, both levels flat, mended RTL | 740.7 ps | setup -3.4 ps on the same path, hold +4.1 ps; every port group within its budget | flat timing, `runs/repairs.rst` |
+| slew, top, mended RTL | at most 0.32 ns | 0.4296 ns, 5 pins over on `u_edge_eg0`'s scan enable, a listed miss | top's whole sign-off run, stopped, `runs/repairs.rst` |
 | slew, top | at most 0.32 ns | 0.3025 ns worst, 0 pins over | top's whole sign-off run with `--release`, `runs/release.rst` |
 | core clock, both levels flat | 740.7 ps | setup +8.7 ps, hold +5.5 ps (func and shift, fast corner), the top's ports against the top's own registers | flat timing of the clean build of f492eb7, `runs/release.rst` and `runs/port_budgets.rst` |
 | partition port budgets, every placed context (DR-10, C-1) | each port group within its budget | every group within its budget in all four contexts, such as `eg_data` 376.6 ps and `eg_hdr` 374.9 ps against 460 ps, `ig_ready` 402.5 ps against 480 ps | flat timing's budget report, clean build of f492eb7, `runs/release.rst` |
-| egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.893 | bench `workload`, sign-off bench check |
-| verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, sign-off bench check |
-| partition utilization | 63% | 64.9% placed (91,456 cells at synthesis) | partition placement check, clean build of f492eb7 |
+| egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.972 | bench `workload`, partition's whole sign-off run on the mended RTL |
+| verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, partition's whole sign-off run on the mended RTL |
+| partition utilization | 63% | 65.5% placed (92,708 cells at synthesis), over the check's 2-point tolerance, a listed miss | partition placement check, layout of the mended RTL (`runs/repairs.rst`) |
 | channels between partitions | at most 12 um | 11.84 um | top placement check |
 | outline | partition at most 52,300 um2, top at most 319,000 um2 | 52,289 um2 and 318,671 um2 | both levels' whole sign-off runs with `--release`, goals check |
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
@@ -66,7 +74,7 @@ Figures name the run that gave them (records in `runs/`).
 
 ## Release 1.0
 
-Release 1.0 is commit 1473983, tagged `v1.0`. Its layouts were built by
+Release 1.0 is commit 1473983. Its layouts were built by
 `make signoff` from a clean checkout of f492eb7 (the commits after it change
 only documents and the top's rows of `runs/signoff.csv`), and both levels' whole
 sign-off runs with `--release` end in SIGNOFF PASS on that build
@@ -84,16 +92,38 @@ runs of their own, committed, and the whole runs were then made through the same
 make targets on the same build. `make handoff` builds every view from that build
 and its read-back checks pass (`runs/handoff.rst`).
 
-Open at the release:
+Its top was routed with a hold ECO of 40 ps of port hold margin, which the
+layout of the mended RTL no longer uses (15 ps). That script stays in
+`eco/v1.0/route_post.tcl`, outside the build and CI, and runs at commit 1473983
+in place of `flow/andover_tog/route_post.tcl`.
 
+## Mended RTL
+
+The four mends and their tests are in `runs/repairs.rst`. Open on this layout:
+
+- The top and flat timing miss setup by 2.7 ps and 3.4 ps from `ig3_hdr[121]`
+  to `u_edge_lk3.data_q[0]`, since the class is decoded from the header between
+  the pins and the look station. Carrying the header bits instead and decoding
+  in the partition removes that logic from the path.
+- The top has 5 pins over the 0.32 ns slew limit on `u_edge_eg0`'s scan enable
+  (0.4296 ns) after its routed repair.
+- The partition's placed utilization is 65.5%, over the 63% +- 2 of its check,
+  which fails `make checks` and CI's partition checks.
+- The partition's whole run passed every check but the record (its wire length
+  moved 3.7%), which was then recorded. Its `--release` run and the top's whole
+  run are not complete.
+- Mutant survivors 99 and 102 lie in the lookup's backlog, which no test fills
+  to two entries yet.
+- The top's last routing stage ran at six threads and its earlier stages at
+  eight, so `make flow` at the default eight may not rebuild it exactly.
+- The bench's runs take 43 to 49 s together on a loaded machine, over the 40 s
+  aimed at.
 - CI takes 58.8 minutes against the 30 aimed at (`runs/ci_time.rst`).
-- The budget report's fit range for `ig_data` does not close, although every
-  path meets its timing (`runs/port_budgets.rst`).
-- The top's hold ECO keeps 40 ps of port hold margin that flat timing no longer
-  needs (about 8,500 hold cells), since it is the layout signed off.
-- Flat timing turns laypnr's joint-input reading off (`tools/README.rst`); why
-  it found joint inputs in the flat netlist and not in the partition's database
-  is not known.
+- The budget report's fit range for `ig_data`, `vd_seq` and `vd_sid` does not
+  close, although every path meets its timing.
+- Flat timing turns the layout timer's joint-input reading off
+  (`tools/README.rst`); why it found joint inputs in the flat netlist and not in
+  the partition's database is not known.
 - The SRAMs have typical views only, so every figure through them is an
   estimate, and the GDS leaves them empty.
 
