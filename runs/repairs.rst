@@ -55,6 +55,10 @@ top, 15 of 15 at the partition):
     mended RTL    burst: PASS
                   burst_spine: PASS
 
+The bench's random run with seeds 3 to 8, outside sign-off's run list, also
+passes on the mended RTL; seed 3 failed on release 1.0's RTL with a trusted TLP
+leaving ahead of an older posted one of its stream, from the same late tagging.
+
 The reset change has no failing test, since a zero-delay simulation cannot split
 the edge. The core reset test passes, and the crossing check lists the new
 synchronizers (``u_rst_core_reg.u_sync.stage_q[0]`` on ``reg_clk``,
