@@ -144,8 +144,10 @@ checks had failed:
                        u_edge_eg0.skid_q[336]$_DFF_P_/SE 0.4294 ns
     FAIL  slack        setup/func/SS: -0.002704 ns, ig3_hdr[121] to u_edge_lk3.data_q[0]; 2 of 44239 endpoints
 
-The slew misses are on the scan-enable net of ``u_edge_eg0`` and came with the
-last routed repair; the earlier top layouts were not checked for slew.
+The worst slew miss is on the scan-enable net of ``u_edge_eg0``. The flow's own
+report after the routed repair already listed 3 pins over (``load_slew27253/A``
+at 365.4 ps), and its repair had warned that ``rebuffer5931/A`` stood at 342 ps
+with switching neighbours. The earlier top layouts were not checked for slew.
 
 The project's own steps on the last layouts:
 
