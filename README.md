@@ -110,8 +110,9 @@ The four mends and their tests are in `runs/repairs.rst`. Open on this layout:
 - The partition's placed utilization is 65.5%, over the 63% +- 2 of its check,
   which fails `make checks` and CI's partition checks.
 - The partition's whole run passed every check but the record (its wire length
-  moved 3.7%), which was then recorded. Its `--release` run and the top's whole
-  run are not complete.
+  moved 3.7%), which was then recorded. Its `--release` run was stopped
+  unfinished with no check failed, and the top's whole run was stopped at its
+  slack and electrical failures.
 - Mutant survivors 99 and 102 lie in the lookup's backlog, which no test fills
   to two entries yet.
 - The top's last routing stage ran at six threads and its earlier stages at
