@@ -131,10 +131,10 @@ since its wire length moved 3.7% (1.0818e6 um against 1.1232e6 um):
     FAIL  record       fail wire_length_um: 1.0818e+06, recorded as 1.1232e+06
 
 The wire length was recorded in a run of its own, and a run with ``--release``
-followed on the same layout. It was stopped unfinished after 3502 s, with 20
+followed on the same layout. It was stopped unfinished after 3502 s, with 18
 checks passed and none failed (lock, size, placement, design, structure, grid,
 crossings, equiv, lvs, rtl, coverage, macros, bench, parasitics, electrical,
-slack, corners and routing among them); gatesim, drc, power, ir, mutants,
+slack, corners and routing); gatesim, drc, power, ir, mutants,
 exceptions, clocks, constrained, sdc and record had not reported. Survivors 99 and 102 sit in the
 lookup's backlog, which only fills when a write's commit meets ``sop`` copies on
 consecutive cycles; no test drives it to two entries yet.
