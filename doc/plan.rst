@@ -153,9 +153,10 @@ Tagging
 
 The ingress tagger looks the stream ID up among the ``NUM_STREAMS`` entries of
 the stream table on the ``sop`` beat as it was taken at the block's pins. The
-spine copies ``t``, ``sid`` and the class of each such beat into stations of
-their own beside the link's, which never hold them, and the tagger looks the
-copy up a cycle after it reaches the partition. Trust, the discard at ingress
+spine copies ``t``, ``sid`` and the header bits of the class (``hdr[126]`` and
+``hdr[124:120]``) of each such beat into stations of their own beside the
+link's, which never hold them, decodes the class behind the last of them, and
+the tagger looks the copy up a cycle after it reaches the partition. Trust, the discard at ingress
 and the sequence number therefore follow the table as it stood on the ``sop``
 beat at the pins, however long the beat then waits in the link stations or the
 skid buffer, and the TLP counts as arriving from its lookup on. The results wait

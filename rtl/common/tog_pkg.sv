@@ -79,19 +79,31 @@ package tog_pkg;
     return ~diff[SEQ_W-1];
   endfunction
 
-  // class from Fmt and Type
-  function automatic logic [1:0] tlp_class(input logic [HDR_W-1:0] hdr);
-    logic [2:0] fmt;
+  // The header bits that the class needs: Fmt[1] (hdr[126]) and Type (hdr[124:120]).
+  localparam int TYPE_BITS_W = 6;
+
+  function automatic logic [TYPE_BITS_W-1:0] tlp_type_bits(input logic [HDR_W-1:0] hdr);
+    return {hdr[126], hdr[124:120]};
+  endfunction
+
+  // class from Fmt[1] and Type
+  function automatic logic [1:0] type_class(input logic [TYPE_BITS_W-1:0] type_bits);
+    logic       fmt_1;
     logic [4:0] typ;
-    fmt = hdr[127:125];
-    typ = hdr[124:120];
+    fmt_1 = type_bits[5];
+    typ = type_bits[4:0];
     if (typ[4:1] == 4'b0101)
       return CLASS_CPL;
     if (typ[4:3] == 2'b10)
       return CLASS_P;
-    if (typ == 5'b00000 && fmt[1])
+    if (typ == 5'b00000 && fmt_1)
       return CLASS_P;
     return CLASS_NP;
+  endfunction
+
+  // class from Fmt and Type
+  function automatic logic [1:0] tlp_class(input logic [HDR_W-1:0] hdr);
+    return type_class(tlp_type_bits(hdr));
   endfunction
 
 endpackage

@@ -1,7 +1,8 @@
 // Top level of andover-tog, the spine around the four partitions.
 // Every link and verdict bit passes one edge station under its pins, and ports 1 and 2
-// pass one more mid-spine station. A copy of each sop beat as taken at the pins, with its class, passes
-// stations of its own that never hold it, for the partitions' stream lookup. The register port crosses from reg_clk through the
+// pass one more mid-spine station. A copy of each sop beat as taken at the pins, with the header bits
+// of its class, passes stations of its own that never hold it, for the partitions' stream lookup;
+// the class is decoded behind the last of them. The register port crosses from reg_clk through the
 // bridge into the register file, which configures the partitions through the fan-out and
 // reads their error events from the log.
 module andover_tog
@@ -142,9 +143,9 @@ module andover_tog
 
   // copy of a sop beat as taken at the pins, for the partition's lookup
   typedef struct packed {
-    logic              t;
-    logic [SID_W-1:0]  sid;
-    logic [1:0]        cls;
+    logic                   t;
+    logic [SID_W-1:0]       sid;
+    logic [TYPE_BITS_W-1:0] type_bits;
   } look_t;
 
   localparam int BEAT_W = $bits(beat_t);
@@ -271,7 +272,7 @@ module andover_tog
     .rst_n(rst_core_n),
     .test_mode,
     .in_valid(ig0_valid && ig0_ready && ig0_sop),
-    .in_data({ig0_t, ig0_sid, tlp_class(ig0_hdr)}),
+    .in_data({ig0_t, ig0_sid, tlp_type_bits(ig0_hdr)}),
     .out_valid(edge_look_valid[0]),
     .out_data(edge_look[0])
   );
@@ -334,7 +335,7 @@ module andover_tog
     .rst_n(rst_core_n),
     .test_mode,
     .in_valid(ig1_valid && ig1_ready && ig1_sop),
-    .in_data({ig1_t, ig1_sid, tlp_class(ig1_hdr)}),
+    .in_data({ig1_t, ig1_sid, tlp_type_bits(ig1_hdr)}),
     .out_valid(edge_look_valid[1]),
     .out_data(edge_look[1])
   );
@@ -430,7 +431,7 @@ module andover_tog
     .rst_n(rst_core_n),
     .test_mode,
     .in_valid(ig2_valid && ig2_ready && ig2_sop),
-    .in_data({ig2_t, ig2_sid, tlp_class(ig2_hdr)}),
+    .in_data({ig2_t, ig2_sid, tlp_type_bits(ig2_hdr)}),
     .out_valid(edge_look_valid[2]),
     .out_data(edge_look[2])
   );
@@ -526,7 +527,7 @@ module andover_tog
     .rst_n(rst_core_n),
     .test_mode,
     .in_valid(ig3_valid && ig3_ready && ig3_sop),
-    .in_data({ig3_t, ig3_sid, tlp_class(ig3_hdr)}),
+    .in_data({ig3_t, ig3_sid, tlp_type_bits(ig3_hdr)}),
     .out_valid(edge_look_valid[3]),
     .out_data(edge_look[3])
   );
@@ -582,7 +583,7 @@ module andover_tog
     .ig_look_valid(part_look_valid[0]),
     .ig_look_t(part_look[0].t),
     .ig_look_sid(part_look[0].sid),
-    .ig_look_class(part_look[0].cls),
+    .ig_look_class(type_class(part_look[0].type_bits)),
     .ig_valid(part_ig_valid[0]),
     .ig_ready(part_ig_ready[0]),
     .ig_sop(part_ig_beat[0].sop),
@@ -635,7 +636,7 @@ module andover_tog
     .ig_look_valid(part_look_valid[1]),
     .ig_look_t(part_look[1].t),
     .ig_look_sid(part_look[1].sid),
-    .ig_look_class(part_look[1].cls),
+    .ig_look_class(type_class(part_look[1].type_bits)),
     .ig_valid(part_ig_valid[1]),
     .ig_ready(part_ig_ready[1]),
     .ig_sop(part_ig_beat[1].sop),
@@ -688,7 +689,7 @@ module andover_tog
     .ig_look_valid(part_look_valid[2]),
     .ig_look_t(part_look[2].t),
     .ig_look_sid(part_look[2].sid),
-    .ig_look_class(part_look[2].cls),
+    .ig_look_class(type_class(part_look[2].type_bits)),
     .ig_valid(part_ig_valid[2]),
     .ig_ready(part_ig_ready[2]),
     .ig_sop(part_ig_beat[2].sop),
@@ -741,7 +742,7 @@ module andover_tog
     .ig_look_valid(part_look_valid[3]),
     .ig_look_t(part_look[3].t),
     .ig_look_sid(part_look[3].sid),
-    .ig_look_class(part_look[3].cls),
+    .ig_look_class(type_class(part_look[3].type_bits)),
     .ig_valid(part_ig_valid[3]),
     .ig_ready(part_ig_ready[3]),
     .ig_sop(part_ig_beat[3].sop),
