@@ -45,7 +45,7 @@ export SHIFT_SDC = $(PROJECT_DIR)/constraints/andover_tog.shift.sdc
 # them, 2 x (2.16 + W) + 120. Up: the edge margin, the south partition, the
 # channel, the north partition and the strip, 2.16 + 2 x H + 12 + 70. Both are
 # rounded up, to the site (0.054 um) across and to the row (0.27 um) up. With the
-# partition at 198.018 x 244.890 um this gives 520.398 x 574.020 um, and the
+# partition at 198.018 x 264.060 um this gives 520.398 x 612.360 um, and the
 # 5,336 north pins (M5 every 96 nm, M7 every 256 nm, 14.3 pins a micron) span
 # 372.6 um, 72% of the edge. The north pair's place is rounded down to the grid
 # of the partition's M4 and M6 pins, so the channel comes out just under 12 um.

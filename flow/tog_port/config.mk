@@ -30,13 +30,15 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/tog_port.func.sdc
 
 # floorplan
 # The die is 198.0 um wide, so that two partitions and the spine make a top near
-# 520 um wide, and as tall as 63% utilization needs. At 8 streams synthesis gives
-# 14,278 um2 of cells with 29,074 flops, scan adds 0.0729 um2 a flop (2,120 um2),
-# the macros take 14,747 um2, and placement adds about 1,320 um2 of taps and
-# buffers: 32,465 um2 / 0.63 / 195.858 um = 263.1 um. The core's 970 rows
-# (261.9 um) hold that at 63.3%.
+# 520 um wide, and as tall as 63% utilization needed at the frozen RTL: 14,278 um2
+# of cells with 29,074 flops, 2,120 um2 more for scan, 14,747 um2 of macros and
+# about 1,320 um2 of taps and buffers, 32,465 um2 / 0.63 / 195.858 um = 263.1 um.
+# The repaired RTL places at 33,600 um2, and the die may not grow (52,300 um2 at
+# most), so the core reaches to one row (0.27 um) inside the die on every side,
+# which keeps the rails and end caps inside it; the top keeps its own rows 1.08 um
+# from the partition. The core's 976 rows of 3,657 sites (197.478 x 263.520 um).
 export DIE_AREA = 0 0 198.018 264.060
-export CORE_AREA = 1.080 1.080 196.938 262.980
+export CORE_AREA = 0.270 0.270 197.748 263.790
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
