@@ -14,6 +14,16 @@ report_modes "global route, before repair"
 # of it left 75 ps more than the extracted routes needed, which cost those paths
 # their setup at the slow corner.
 global_route -start_incremental
+
+# Nets that the global routes take round the crowded corners of the spine and
+# strip come out up to twice their placed length, and their far ends broke the
+# 320 ps slew limit after detailed routing, where buffering them again failed to
+# route. They are buffered here on the global routes, 10% under the limit, with
+# the router's crosstalk cures off as in its routed repair.
+if {[info exists ::env(GRT_REPAIR_TCL)]} {
+  source $::env(GRT_REPAIR_TCL)
+}
+repair_design -slew_margin 10
 repair_timing_helper -setup
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
