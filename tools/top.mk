@@ -4,9 +4,11 @@
 # bounded, and the top's registers on port paths must stay within 30 ps of the
 # mean. The clock tree's arguments replace the flow's, so the buffer list is
 # passed on from the layout settings. The routing hook's slew ECO sources
-# ROUTED_REPAIR_TCL, laypnr's own repair on the extracted routes.
+# ROUTED_REPAIR_TCL, laypnr's own repair on the extracted routes, and the global
+# route's hook sources GRT_REPAIR_TCL before its repair of slew.
 andover_tog_LAYPNR_SETTINGS ?= CTS_ARGS='-buf_list $$(CTS_BUF_LIST) -max_skew 30' \
-  TOG_PORT_BUILD=$(abspath $(BUILD))/tog_port ROUTED_REPAIR_TCL=$(abspath tools/top_routed_repair.tcl)
+  TOG_PORT_BUILD=$(abspath $(BUILD))/tog_port ROUTED_REPAIR_TCL=$(abspath tools/top_routed_repair.tcl) \
+  GRT_REPAIR_TCL=$(abspath tools/top_grt_repair.tcl)
 
 # The partition's views set the top's outline, its pins and its timing, so the
 # netlist and the floorplan follow them.
@@ -20,8 +22,8 @@ $(BUILD)/tog_port/views/tog_port_slow_budget.lib: $(BUILD)/tog_port/views/tog_po
 	python3 scripts/budget_view.py $< --config signoff/tog_port.toml --late-derate 1.05 --output $@ \
 	  > $(@D)/tog_port_slow_budget.log
 
-# the slew ECO that the routing hook sources
-$(andover_tog_RESULTS)/5_route.odb: tools/top_routed_repair.tcl
+# the settings that the global route's and the routing hook's repairs source
+$(andover_tog_RESULTS)/5_route.odb: tools/top_grt_repair.tcl tools/top_routed_repair.tcl
 
 .PHONY: groute-andover_tog stage-andover_tog ir-andover_tog
 

@@ -7,12 +7,9 @@
 # station-to-station hops. The metal fill that comes after the repair took about
 # 10 ps from those hops, so 1% of the period is kept in hand for it and their
 # wires are charged 10% more capacitance near the target.
-# Its timer gives far-end slews on long resistive routes up to a third below what
-# sign-off's timer reads (284 against 430 ps on a 158 um scan-enable branch of
-# 6.4 kOhm), so its repair of slew aims 20% under the limit.
 set_signoff_parts -noise_cures 0
 repair_routed_timing -rounds 6 -setup_margin 10 -all_gains -fill_share 0.01 -skip_layers \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -design_args {-slew_margin 20 -match_cell_footprint} \
+  -design_args {-slew_margin 2 -match_cell_footprint} \
   -hold_args {-hold_margin 2 -match_cell_footprint} \
   -route_args $::all_args
