@@ -3423,6 +3423,98 @@ module andover_tb;
       error($sformatf("LOG_STATUS 0x%08h %s, expected %0d entries and %0d lost", value, what, entries, log_lost));
   endtask
 
+  // A fail for a stream in RUN and a double-bit error in an untrusted write, offered d cycles
+  // apart, with d swept across the cycle in which both events reach the port's error queue
+  // together. Every round logs exactly two events and each offset runs three times in a row, so
+  // with the port's queue at its first entry before the sweep (6 entries at 8 streams), one
+  // round of every offset starts there. The entries stay in the log for log_full, which reads
+  // them in order and notes which of each pair came first.
+  int pair_port = -1;
+  int pair_rounds;
+  string pair_orders;
+
+  task automatic pairs_side_by_side(int p, int first, int count);
+    tog_tlp tlp;
+    logic [7:0] sid;
+    longint at;
+    int e;
+    int round;
+    string where;
+    if (model[p].logged % 6 != 0)
+      error($sformatf("bench: port %0d has logged %0d events, so its error queue is not at its first entry", p,
+                      model[p].logged));
+    round = 0;
+    for (int d = first; d < first + count; d++) begin
+      for (int k = 0; k < 3; k++) begin
+        e = free_entry(8'h77, round % 6);
+        sid = 8'h40 + 8'(round);
+        where = $sformatf("port %0d, fail %0d cycles after the sop beat of a double-bit error", p, d);
+        bind_stream(p, e, sid, RUN);
+        inject(4'(1 << p), 2, 0);
+        tlp = make_tlp(p, tog_tlp::KIND_MWR, 2, unbound_sid(p, 3), 1'b0);
+
+        // Read cyc away from the clock edge, where the counter's own process may not have run yet.
+        #(period_ns / 4.0);
+        at = cyc + 8;
+        sop_due[p] = at;
+        timed_verdict(p, at + d, 1'b0, POSTED, sid, 16'd0);
+        send_q[p].push_back(tlp);
+        wait_left(tlp, 200);
+        while (cyc < at + d + 4)
+          @(posedge clk);
+        timed_at[p] = 0;
+        sop_due[p] = 0;
+        if (tlp.sop_cycle != at)
+          error($sformatf("bench: %s: the sop beat was taken at cycle %0d, not %0d", where, tlp.sop_cycle, at));
+        round++;
+      end
+    end
+    pair_port = p;
+    pair_rounds = round;
+    pair_orders = "";
+  endtask
+
+  // fails and double-bit errors of the pair port, in log order, until every round is seen
+  function automatic void pair_note(logic [31:0] entry);
+    if (int'(entry[28:27]) != pair_port || pair_orders.len() >= 2 * pair_rounds)
+      return;
+    if (entry[31:29] == 3'd1)
+      pair_orders = {pair_orders, "F"};
+    else if (entry[31:29] == 3'd3)
+      pair_orders = {pair_orders, "E"};
+  endfunction
+
+  // Each round must log its fail and its error side by side, and both orders must show up, or
+  // the window misses the cycle where the two meet.
+  function automatic void pair_judge();
+    string orders;
+    int fails_first;
+    int errors_first;
+    if (pair_port < 0)
+      return;
+    orders = "";
+    fails_first = 0;
+    errors_first = 0;
+    for (int r = 0; r < pair_rounds; r++) begin
+      if (2 * r + 1 >= pair_orders.len() || pair_orders.substr(2 * r, 2 * r + 1) == "FF" ||
+          pair_orders.substr(2 * r, 2 * r + 1) == "EE") begin
+        error($sformatf("port %0d: fails and double-bit errors logged as %s over %0d rounds of one each", pair_port,
+                        pair_orders, pair_rounds));
+        return;
+      end
+      if (pair_orders[2 * r] == "F")
+        fails_first++;
+      else
+        errors_first++;
+      orders = {orders, pair_orders.substr(2 * r, 2 * r)};
+    end
+    $display("fail swept over a double-bit error on port %0d: first logged %s", pair_port, orders);
+    if (fails_first == 0 || errors_first == 0)
+      error($sformatf("port %0d: the fail was logged first in %0d of %0d rounds; the window does not cross the error",
+                      pair_port, fails_first, pair_rounds));
+    pair_port = -1;
+  endfunction
+
   // Fill the log and read back every entry. The fails of five streams on every port come in one
   // burst, which back-pressures the log's input from all four ports at once.
   task automatic log_full(int e_run);
@@ -3469,6 +3561,7 @@ module andover_tb;
         break;
       end
       port = int'(entry[28:27]);
+      pair_note(entry);
       if (!model[port].log_match(entry))
         error($sformatf("log entry %0d, 0x%08h, is not an event of port %0d (next expected %s)", n, entry, port,
                         model[port].log_describe()));
@@ -3481,6 +3574,7 @@ module andover_tb;
         expected += model[p].log_required();
     end
     $display("%0d log entries read back", n);
+    pair_judge();
     log_status_expect(0, "after the log was read back");
     reg_expect(ADDR_LOG_HEAD, 32'd0, "LOG_HEAD of an empty log");
   endtask
@@ -3530,6 +3624,9 @@ module andover_tb;
     irq_check();
     irq_clear(5'h01);
     irq_check();
+
+    // port 2: a fail and a double-bit error side by side
+    pairs_side_by_side(2, 13, 2);
 
     // unmapped addresses
     reg_expect(32'h0000_0020, 32'd0, "unmapped 0x0020");

@@ -94,6 +94,7 @@ class tog_port_model;
   int log_entry [$];
   logic [15:0] log_info [$];
   logic [15:0] log_mask [$];
+  int unsigned logged;
   logic [4:0] irq_events;
 
   // ECC_INJECT arm (0 none, 1 single, 2 double)
@@ -205,6 +206,7 @@ class tog_port_model;
     log_entry.delete();
     log_info.delete();
     log_mask.delete();
+    logged = 0;
     irq_events = 5'd0;
     arm_kind = 0;
     arm_beat = 0;
@@ -385,6 +387,7 @@ class tog_port_model;
     log_entry.push_back(e);
     log_info.push_back(info);
     log_mask.push_back(mask);
+    logged++;
   endfunction
 
   function int log_required();
