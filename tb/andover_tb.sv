@@ -3078,6 +3078,26 @@ module andover_tb;
                  OWED_TRUSTED, $sformatf("entry %0d leaving RUN", e));
   endtask
 
+  // Entry e is bound to sid in CONFIG_LOCKED, and TLPs of the stream with t set, so untrusted,
+  // are taken two at a time behind the pins of the backed-up port, with no filler between them.
+  // After each pair STREAM[e] must read busy and not trusted_busy. Four pairs put the newest
+  // copies on every place of the lookup's eight results and leave the later cases' places as
+  // they were.
+  task automatic untrusted_behind(int p, int e, logic [7:0] sid);
+    logic [31:0] value;
+    bind_stream(p, e, sid, LOCKED);
+    gen_on[p] = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 2; j++)
+        take_behind(p, make_tlp(p, tog_tlp::KIND_MRD, 1, sid, 1'b1));
+      stream_look(p, e, value);
+      if (!value[16] || value[17])
+        error($sformatf("port %0d: STREAM[%0d] reads busy %0d and trusted_busy %0d with %0d untrusted TLPs of its stream taken behind the pins",
+                        p, e, value[16], value[17], 2 * k + 2));
+    end
+    gen_on[p] = 1'b1;
+  endtask
+
   task automatic fails_behind(int p);
     back_up(p);
     fail_after_last(p);
@@ -3107,6 +3127,7 @@ module andover_tb;
       fails_behind(1);
       begin
         back_up(2);
+        untrusted_behind(2, 1, 8'hB1);
         bind_below_failed(2, 3, 2, 8'hB3, 1'b1, 0);
         enter_behind(2, 4, 8'hB4, 1'b1, 0);
         bind_below_failed(2, 1, 0, 8'hB1, 1'b0, 0);
@@ -3114,6 +3135,7 @@ module andover_tb;
       end
       begin
         back_up(3);
+        untrusted_behind(3, 5, 8'hC5);
         bind_below(3, 3, 2, 8'hC3, 1'b1, 0);
         enter_behind(3, 0, 8'hC0, 1'b0, 0);
         leave_behind(3, 5, 8'hC5, 0);
