@@ -3079,21 +3079,21 @@ module andover_tb;
   endtask
 
   // Entry e is bound to sid in CONFIG_LOCKED, and TLPs of the stream with t set, so untrusted,
-  // are taken two at a time behind the pins of the backed-up port, with no filler between them.
-  // After each pair STREAM[e] must read busy and not trusted_busy. Four pairs put the newest
-  // copies on every place of the lookup's eight results and leave the later cases' places as
-  // they were.
+  // are taken four at a time behind the pins of the backed-up port, with no filler between them.
+  // After each four STREAM[e] must read busy and not trusted_busy. Twice four put the newest
+  // copies on every place of the lookup's eight results, five of which wait at ports 0 and 3, and
+  // leave the later cases' places as they were.
   task automatic untrusted_behind(int p, int e, logic [7:0] sid);
     logic [31:0] value;
     bind_stream(p, e, sid, LOCKED);
     gen_on[p] = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 2; j++)
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 4; j++)
         take_behind(p, make_tlp(p, tog_tlp::KIND_MRD, 1, sid, 1'b1));
       stream_look(p, e, value);
       if (!value[16] || value[17])
         error($sformatf("port %0d: STREAM[%0d] reads busy %0d and trusted_busy %0d with %0d untrusted TLPs of its stream taken behind the pins",
-                        p, e, value[16], value[17], 2 * k + 2));
+                        p, e, value[16], value[17], 4 * k + 4));
     end
     gen_on[p] = 1'b1;
   endtask
