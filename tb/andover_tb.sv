@@ -3729,6 +3729,44 @@ module andover_tb;
     end
   endtask
 
+  // Beat links rewritten deep in the payload buffer while older links are live. Each bank hands
+  // out its lowest free entry, so 46 held writes of 8 beats take about the first 184 entries of
+  // both banks in order, four of each bank a TLP. Stream B holds the 35th to the 41st of them and
+  // stream A all the others. B then leaves, and a write of 48 beats on stream C that follows is
+  // linked through the entries that B freed, below the last seven TLPs of A. Every TLP of A must
+  // still leave with its own beats.
+  task automatic links_reused(int p);
+    tog_tlp held [$];
+    tog_tlp freed;
+    tog_tlp last;
+    logic [7:0] sid [3];
+    for (int k = 0; k < 3; k++) begin
+      sid[k] = 8'h30 + 8'(k);
+      bind_stream(p, k + 1, sid[k], RUN);
+    end
+    for (int i = 0; i < 46; i++) begin
+      last = send(p, tog_tlp::KIND_MWR, 8, sid[(i >= 34 && i < 41) ? 1 : 0], 1'b1);
+      if (i == 40)
+        freed = last;
+      else if (i < 34 || i > 40)
+        held.push_back(last);
+    end
+    wait_stored(last);
+    pass_all(p, sid[1]);
+    wait_status(freed, tog_tlp::DELIVERED, 400, "delivered");
+    last = send(p, tog_tlp::KIND_MWR, 48, sid[2], 1'b1);
+    wait_stored(last);
+    pass_all(p, sid[0]);
+    pass_all(p, sid[2]);
+    foreach (held[i]) begin
+      wait_status(held[i], tog_tlp::DELIVERED, 600, "delivered");
+      if (held[i].status != tog_tlp::DELIVERED)
+        error($sformatf("port %0d: %s held while its payload links were reused did not leave whole", p,
+                        held[i].describe()));
+    end
+    wait_left(last, 400);
+  endtask
+
   task automatic test_ecc();
     tog_tlp tlps [$];
     longint presented;
@@ -3763,6 +3801,10 @@ module andover_tb;
     cycles(50);
     verdict_now(1, 1'b1, NONPOSTED, sid, tlps[4].engine_seq, presented);
 
+    fork
+      links_reused(1);
+      begin
+
     // port 2: single-bit error
     inject(4'b0100, 1, 1);
     tlps.push_back(send(2, tog_tlp::KIND_MWR, 3, unbound_sid(2, 0), 1'b0));
@@ -3786,6 +3828,8 @@ module andover_tb;
     tlps.push_back(send(2, tog_tlp::KIND_CPLD, 2, unbound_sid(2, 1), 1'b0));
     tlps.push_back(send(3, tog_tlp::KIND_MSGD, 2, unbound_sid(3, 2), 1'b0));
     wait_left(tlps[11], 200);
+      end
+    join
 
     drain(2000);
     final_checks(1'b1);
