@@ -3447,10 +3447,10 @@ module andover_tb;
 
   // A fail for a stream in RUN and a double-bit error in an untrusted write, offered d cycles
   // apart, with d swept across the cycle in which both events reach the port's error queue
-  // together. Every round logs exactly two events and each offset runs three times in a row, so
-  // with the port's queue at its first entry before the sweep (6 entries at 8 streams), one
-  // round of every offset starts there. The entries stay in the log for log_full, which reads
-  // them in order and notes which of each pair came first.
+  // together. Every round logs exactly two events and each offset but the last runs three times
+  // in a row, so with the port's queue at its first entry before the sweep (6 entries at 8
+  // streams), one round of every offset starts there. The entries stay in the log for log_full,
+  // which reads them in order and notes which of each pair came first.
   int pair_port = -1;
   int pair_rounds;
   string pair_orders;
@@ -3459,37 +3459,35 @@ module andover_tb;
     tog_tlp tlp;
     logic [7:0] sid;
     longint at;
+    int d;
     int e;
     int round;
     string where;
     if (model[p].logged % 6 != 0)
       error($sformatf("bench: port %0d has logged %0d events, so its error queue is not at its first entry", p,
                       model[p].logged));
-    round = 0;
-    for (int d = first; d < first + count; d++) begin
-      for (int k = 0; k < 3; k++) begin
-        e = free_entry(8'h77, round % 6);
-        sid = 8'h40 + 8'(round);
-        where = $sformatf("port %0d, fail %0d cycles after the sop beat of a double-bit error", p, d);
-        bind_stream(p, e, sid, RUN);
-        inject(4'(1 << p), 2, 0);
-        tlp = make_tlp(p, tog_tlp::KIND_MWR, 2, unbound_sid(p, 3), 1'b0);
+    for (round = 0; round < 3 * count - 2; round++) begin
+      d = first + round / 3;
+      e = free_entry(8'h77, round % 6);
+      sid = 8'h40 + 8'(round);
+      where = $sformatf("port %0d, fail %0d cycles after the sop beat of a double-bit error", p, d);
+      bind_stream(p, e, sid, RUN);
+      inject(4'(1 << p), 2, 0);
+      tlp = make_tlp(p, tog_tlp::KIND_MWR, 2, unbound_sid(p, 3), 1'b0);
 
-        // Read cyc away from the clock edge, where the counter's own process may not have run yet.
-        #(period_ns / 4.0);
-        at = cyc + 8;
-        sop_due[p] = at;
-        timed_verdict(p, at + d, 1'b0, POSTED, sid, 16'd0);
-        send_q[p].push_back(tlp);
-        wait_left(tlp, 200);
-        while (cyc < at + d + 4)
-          @(posedge clk);
-        timed_at[p] = 0;
-        sop_due[p] = 0;
-        if (tlp.sop_cycle != at)
-          error($sformatf("bench: %s: the sop beat was taken at cycle %0d, not %0d", where, tlp.sop_cycle, at));
-        round++;
-      end
+      // Read cyc away from the clock edge, where the counter's own process may not have run yet.
+      #(period_ns / 4.0);
+      at = cyc + 8;
+      sop_due[p] = at;
+      timed_verdict(p, at + d, 1'b0, POSTED, sid, 16'd0);
+      send_q[p].push_back(tlp);
+      wait_left(tlp, 200);
+      while (cyc < at + d + 4)
+        @(posedge clk);
+      timed_at[p] = 0;
+      sop_due[p] = 0;
+      if (tlp.sop_cycle != at)
+        error($sformatf("bench: %s: the sop beat was taken at cycle %0d, not %0d", where, tlp.sop_cycle, at));
     end
     pair_port = p;
     pair_rounds = round;
@@ -3742,7 +3740,7 @@ module andover_tb;
     logic [7:0] sid [3];
     for (int k = 0; k < 3; k++) begin
       sid[k] = 8'h30 + 8'(k);
-      bind_stream(p, k + 1, sid[k], RUN);
+      bind_stream(p, 2 * k, sid[k], RUN);
     end
     for (int i = 0; i < 46; i++) begin
       last = send(p, tog_tlp::KIND_MWR, 8, sid[(i >= 34 && i < 41) ? 1 : 0], 1'b1);
@@ -3769,65 +3767,71 @@ module andover_tb;
 
   task automatic test_ecc();
     tog_tlp tlps [$];
+    tog_tlp port1 [$];
     longint presented;
+    longint presented1;
     logic [7:0] sid;
+    logic [7:0] sid1;
     int e;
     watchdog = 60000;
     e = entry_of(0, 1);
     irq_set_enable(5'h04);
 
-    // port 0: first beat, two of three covered
-    sid = sid_of(0, 0);
-    bind_stream(0, e, sid, RUN);
-    inject(4'b0001, 2, 0);
-    tlps.push_back(send(0, tog_tlp::KIND_MWR, 4, sid, 1'b1));
-    tlps.push_back(send(0, tog_tlp::KIND_MWR, 2, sid, 1'b1));
-    tlps.push_back(send(0, tog_tlp::KIND_MWR, 1, sid, 1'b1));
-    wait_stored(tlps[2]);
-    if (tlps[0].inject_kind != 2)
-      error("bench: the first-beat error was not armed on the TLP");
-    verdict_now(0, 1'b1, POSTED, sid, tlps[1].engine_seq, presented);
-    wait_left(tlps[1], 200);
-
-    // port 1: beat 2, read purged
-    sid = sid_of(1, 0);
-    bind_stream(1, e, sid, RUN);
-    inject(4'b0010, 2, 2);
-    tlps.push_back(send(1, tog_tlp::KIND_MWR, 4, sid, 1'b1));
-    tlps.push_back(send(1, tog_tlp::KIND_MRD, 1, sid, 1'b1));
-    wait_stored(tlps[4]);
-    verdict_now(1, 1'b1, POSTED, sid, tlps[3].engine_seq, presented);
-    wait_left(tlps[3], 200);
-    cycles(50);
-    verdict_now(1, 1'b1, NONPOSTED, sid, tlps[4].engine_seq, presented);
-
+    // Port 1 takes its own cases beside the other ports'.
     fork
-      links_reused(1);
       begin
+        // port 1: beat 2, read purged
+        sid1 = sid_of(1, 0);
+        bind_stream(1, e, sid1, RUN);
+        inject(4'b0010, 2, 2);
+        port1.push_back(send(1, tog_tlp::KIND_MWR, 4, sid1, 1'b1));
+        port1.push_back(send(1, tog_tlp::KIND_MRD, 1, sid1, 1'b1));
+        wait_stored(port1[1]);
+        verdict_now(1, 1'b1, POSTED, sid1, port1[0].engine_seq, presented1);
+        wait_left(port1[0], 200);
+        cycles(50);
+        verdict_now(1, 1'b1, NONPOSTED, sid1, port1[1].engine_seq, presented1);
 
-    // port 2: single-bit error
-    inject(4'b0100, 1, 1);
-    tlps.push_back(send(2, tog_tlp::KIND_MWR, 3, unbound_sid(2, 0), 1'b0));
-    wait_left(tlps[5], 200);
+        // port 1: links reused deep in the buffer
+        links_reused(1);
+      end
+      begin
+        // port 0: first beat, two of three covered
+        sid = sid_of(0, 0);
+        bind_stream(0, e, sid, RUN);
+        inject(4'b0001, 2, 0);
+        tlps.push_back(send(0, tog_tlp::KIND_MWR, 4, sid, 1'b1));
+        tlps.push_back(send(0, tog_tlp::KIND_MWR, 2, sid, 1'b1));
+        tlps.push_back(send(0, tog_tlp::KIND_MWR, 1, sid, 1'b1));
+        wait_stored(tlps[2]);
+        if (tlps[0].inject_kind != 2)
+          error("bench: the first-beat error was not armed on the TLP");
+        verdict_now(0, 1'b1, POSTED, sid, tlps[1].engine_seq, presented);
+        wait_left(tlps[1], 200);
 
-    // port 3: arm skips a read
-    inject(4'b1000, 2, 0);
-    tlps.push_back(send(3, tog_tlp::KIND_MRD, 1, unbound_sid(3, 0), 1'b0));
-    tlps.push_back(send(3, tog_tlp::KIND_MWR, 1, unbound_sid(3, 0), 1'b1));
-    wait_left(tlps[7], 200);
+        // port 2: single-bit error
+        inject(4'b0100, 1, 1);
+        tlps.push_back(send(2, tog_tlp::KIND_MWR, 3, unbound_sid(2, 0), 1'b0));
+        wait_left(tlps[3], 200);
 
-    // port 3: short TLP drops the arm
-    inject(4'b1000, 2, 3);
-    tlps.push_back(send(3, tog_tlp::KIND_CPLD, 3, unbound_sid(3, 1), 1'b0));
-    tlps.push_back(send(3, tog_tlp::KIND_MWR, 4, unbound_sid(3, 1), 1'b0));
-    wait_left(tlps[9], 200);
+        // port 3: arm skips a read
+        inject(4'b1000, 2, 0);
+        tlps.push_back(send(3, tog_tlp::KIND_MRD, 1, unbound_sid(3, 0), 1'b0));
+        tlps.push_back(send(3, tog_tlp::KIND_MWR, 1, unbound_sid(3, 0), 1'b1));
+        wait_left(tlps[5], 200);
 
-    // ports 2 and 3: arm replaced
-    inject(4'b1100, 2, 0);
-    inject(4'b1100, 1, 0);
-    tlps.push_back(send(2, tog_tlp::KIND_CPLD, 2, unbound_sid(2, 1), 1'b0));
-    tlps.push_back(send(3, tog_tlp::KIND_MSGD, 2, unbound_sid(3, 2), 1'b0));
-    wait_left(tlps[11], 200);
+        // port 3: short TLP drops the arm
+        inject(4'b1000, 2, 3);
+        tlps.push_back(send(3, tog_tlp::KIND_CPLD, 3, unbound_sid(3, 1), 1'b0));
+        tlps.push_back(send(3, tog_tlp::KIND_MWR, 4, unbound_sid(3, 1), 1'b0));
+        wait_left(tlps[7], 200);
+
+        // ports 2 and 3: arm replaced
+        inject(4'b1100, 2, 0);
+        inject(4'b1100, 1, 0);
+        tlps.push_back(send(2, tog_tlp::KIND_CPLD, 2, unbound_sid(2, 1), 1'b0));
+        tlps.push_back(send(3, tog_tlp::KIND_MSGD, 2, unbound_sid(3, 2), 1'b0));
+        wait_left(tlps[9], 200);
       end
     join
 
