@@ -3729,10 +3729,10 @@ module andover_tb;
 
   // Beat links rewritten deep in the payload buffer while older links are live. Each bank hands
   // out its lowest free entry, so 46 held writes of 8 beats take about the first 184 entries of
-  // both banks in order, four of each bank a TLP. Stream B holds the 35th to the 41st of them and
-  // stream A all the others. B then leaves, and a write of 48 beats on stream C that follows is
-  // linked through the entries that B freed, below the last seven TLPs of A. Every TLP of A must
-  // still leave with its own beats.
+  // both banks in order, four entries of each bank for every TLP. Stream B holds the 35th to the
+  // 41st of them and stream A all the others. B then leaves, and a write of 48 beats on stream C
+  // is linked through the entries that B freed, below the last five TLPs of A. Every TLP of A
+  // must still leave with its own beats.
   task automatic links_reused(int p);
     tog_tlp held [$];
     tog_tlp freed;
