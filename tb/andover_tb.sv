@@ -3078,6 +3078,26 @@ module andover_tb;
                  OWED_TRUSTED, $sformatf("entry %0d leaving RUN", e));
   endtask
 
+  // Entry e is bound to sid in CONFIG_LOCKED, and TLPs of the stream with t set, so untrusted,
+  // are taken four at a time behind the pins of the backed-up port, with no filler between them.
+  // After each four STREAM[e] must read busy and not trusted_busy. Twice four put the newest
+  // copies on every place of the lookup's eight results, five of which wait at ports 0 and 3, and
+  // leave the later cases' places as they were.
+  task automatic untrusted_behind(int p, int e, logic [7:0] sid);
+    logic [31:0] value;
+    bind_stream(p, e, sid, LOCKED);
+    gen_on[p] = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 4; j++)
+        take_behind(p, make_tlp(p, tog_tlp::KIND_MRD, 1, sid, 1'b1));
+      stream_look(p, e, value);
+      if (!value[16] || value[17])
+        error($sformatf("port %0d: STREAM[%0d] reads busy %0d and trusted_busy %0d with %0d untrusted TLPs of its stream taken behind the pins",
+                        p, e, value[16], value[17], 4 * k + 4));
+    end
+    gen_on[p] = 1'b1;
+  endtask
+
   task automatic fails_behind(int p);
     back_up(p);
     fail_after_last(p);
@@ -3107,6 +3127,7 @@ module andover_tb;
       fails_behind(1);
       begin
         back_up(2);
+        untrusted_behind(2, 1, 8'hB1);
         bind_below_failed(2, 3, 2, 8'hB3, 1'b1, 0);
         enter_behind(2, 4, 8'hB4, 1'b1, 0);
         bind_below_failed(2, 1, 0, 8'hB1, 1'b0, 0);
@@ -3114,6 +3135,7 @@ module andover_tb;
       end
       begin
         back_up(3);
+        untrusted_behind(3, 5, 8'hC5);
         bind_below(3, 3, 2, 8'hC3, 1'b1, 0);
         enter_behind(3, 0, 8'hC0, 1'b0, 0);
         leave_behind(3, 5, 8'hC5, 0);
@@ -3423,6 +3445,96 @@ module andover_tb;
       error($sformatf("LOG_STATUS 0x%08h %s, expected %0d entries and %0d lost", value, what, entries, log_lost));
   endtask
 
+  // A fail for a stream in RUN and a double-bit error in an untrusted write, offered d cycles
+  // apart, with d swept across the cycle in which both events reach the port's error queue
+  // together. Every round logs exactly two events and each offset but the last runs three times
+  // in a row, so with the port's queue at its first entry before the sweep (6 entries at 8
+  // streams), one round of every offset starts there. The entries stay in the log for log_full,
+  // which reads them in order and notes which of each pair came first.
+  int pair_port = -1;
+  int pair_rounds;
+  string pair_orders;
+
+  task automatic pairs_side_by_side(int p, int first, int count);
+    tog_tlp tlp;
+    logic [7:0] sid;
+    longint at;
+    int d;
+    int e;
+    int round;
+    string where;
+    if (model[p].logged % 6 != 0)
+      error($sformatf("bench: port %0d has logged %0d events, so its error queue is not at its first entry", p,
+                      model[p].logged));
+    for (round = 0; round < 3 * count - 2; round++) begin
+      d = first + round / 3;
+      e = free_entry(8'h77, round % 6);
+      sid = 8'h40 + 8'(round);
+      where = $sformatf("port %0d, fail %0d cycles after the sop beat of a double-bit error", p, d);
+      bind_stream(p, e, sid, RUN);
+      inject(4'(1 << p), 2, 0);
+      tlp = make_tlp(p, tog_tlp::KIND_MWR, 2, unbound_sid(p, 3), 1'b0);
+
+      // Read cyc away from the clock edge, where the counter's own process may not have run yet.
+      #(period_ns / 4.0);
+      at = cyc + 8;
+      sop_due[p] = at;
+      timed_verdict(p, at + d, 1'b0, POSTED, sid, 16'd0);
+      send_q[p].push_back(tlp);
+      wait_left(tlp, 200);
+      while (cyc < at + d + 4)
+        @(posedge clk);
+      timed_at[p] = 0;
+      sop_due[p] = 0;
+      if (tlp.sop_cycle != at)
+        error($sformatf("bench: %s: the sop beat was taken at cycle %0d, not %0d", where, tlp.sop_cycle, at));
+    end
+    pair_port = p;
+    pair_rounds = round;
+    pair_orders = "";
+  endtask
+
+  // fails and double-bit errors of the pair port, in log order, until every round is seen
+  function automatic void pair_note(logic [31:0] entry);
+    if (int'(entry[28:27]) != pair_port || pair_orders.len() >= 2 * pair_rounds)
+      return;
+    if (entry[31:29] == 3'd1)
+      pair_orders = {pair_orders, "F"};
+    else if (entry[31:29] == 3'd3)
+      pair_orders = {pair_orders, "E"};
+  endfunction
+
+  // Each round must log its fail and its error side by side, and both orders must show up, or
+  // the window misses the cycle where the two meet.
+  function automatic void pair_judge();
+    string orders;
+    int fails_first;
+    int errors_first;
+    if (pair_port < 0)
+      return;
+    orders = "";
+    fails_first = 0;
+    errors_first = 0;
+    for (int r = 0; r < pair_rounds; r++) begin
+      if (2 * r + 1 >= pair_orders.len() || pair_orders.substr(2 * r, 2 * r + 1) == "FF" ||
+          pair_orders.substr(2 * r, 2 * r + 1) == "EE") begin
+        error($sformatf("port %0d: fails and double-bit errors logged as %s over %0d rounds of one each", pair_port,
+                        pair_orders, pair_rounds));
+        return;
+      end
+      if (pair_orders[2 * r] == "F")
+        fails_first++;
+      else
+        errors_first++;
+      orders = {orders, pair_orders.substr(2 * r, 2 * r)};
+    end
+    $display("fail swept over a double-bit error on port %0d: first logged %s", pair_port, orders);
+    if (fails_first == 0 || errors_first == 0)
+      error($sformatf("port %0d: the fail was logged first in %0d of %0d rounds; the window does not cross the error",
+                      pair_port, fails_first, pair_rounds));
+    pair_port = -1;
+  endfunction
+
   // Fill the log and read back every entry. The fails of five streams on every port come in one
   // burst, which back-pressures the log's input from all four ports at once.
   task automatic log_full(int e_run);
@@ -3469,6 +3581,7 @@ module andover_tb;
         break;
       end
       port = int'(entry[28:27]);
+      pair_note(entry);
       if (!model[port].log_match(entry))
         error($sformatf("log entry %0d, 0x%08h, is not an event of port %0d (next expected %s)", n, entry, port,
                         model[port].log_describe()));
@@ -3481,6 +3594,7 @@ module andover_tb;
         expected += model[p].log_required();
     end
     $display("%0d log entries read back", n);
+    pair_judge();
     log_status_expect(0, "after the log was read back");
     reg_expect(ADDR_LOG_HEAD, 32'd0, "LOG_HEAD of an empty log");
   endtask
@@ -3530,6 +3644,9 @@ module andover_tb;
     irq_check();
     irq_clear(5'h01);
     irq_check();
+
+    // port 2: a fail and a double-bit error side by side
+    pairs_side_by_side(2, 13, 2);
 
     // unmapped addresses
     reg_expect(32'h0000_0020, 32'd0, "unmapped 0x0020");
@@ -3610,63 +3727,113 @@ module andover_tb;
     end
   endtask
 
+  // Beat links rewritten deep in the payload buffer while older links are live. Each bank hands
+  // out its lowest free entry, so 46 held writes of 8 beats take about the first 184 entries of
+  // both banks in order, four entries of each bank for every TLP. Stream B holds the 35th to the
+  // 41st of them and stream A all the others. B then leaves, and a write of 48 beats on stream C
+  // is linked through the entries that B freed, below the last five TLPs of A. Every TLP of A
+  // must still leave with its own beats.
+  task automatic links_reused(int p);
+    tog_tlp held [$];
+    tog_tlp freed;
+    tog_tlp last;
+    logic [7:0] sid [3];
+    for (int k = 0; k < 3; k++) begin
+      sid[k] = 8'h30 + 8'(k);
+      bind_stream(p, 2 * k, sid[k], RUN);
+    end
+    for (int i = 0; i < 46; i++) begin
+      last = send(p, tog_tlp::KIND_MWR, 8, sid[(i >= 34 && i < 41) ? 1 : 0], 1'b1);
+      if (i == 40)
+        freed = last;
+      else if (i < 34 || i > 40)
+        held.push_back(last);
+    end
+    wait_stored(last);
+    pass_all(p, sid[1]);
+    wait_status(freed, tog_tlp::DELIVERED, 400, "delivered");
+    last = send(p, tog_tlp::KIND_MWR, 48, sid[2], 1'b1);
+    wait_stored(last);
+    pass_all(p, sid[0]);
+    pass_all(p, sid[2]);
+    foreach (held[i]) begin
+      wait_status(held[i], tog_tlp::DELIVERED, 600, "delivered");
+      if (held[i].status != tog_tlp::DELIVERED)
+        error($sformatf("port %0d: %s held while its payload links were reused did not leave whole", p,
+                        held[i].describe()));
+    end
+    wait_left(last, 400);
+  endtask
+
   task automatic test_ecc();
     tog_tlp tlps [$];
+    tog_tlp port1 [$];
     longint presented;
+    longint presented1;
     logic [7:0] sid;
+    logic [7:0] sid1;
     int e;
     watchdog = 60000;
     e = entry_of(0, 1);
     irq_set_enable(5'h04);
 
-    // port 0: first beat, two of three covered
-    sid = sid_of(0, 0);
-    bind_stream(0, e, sid, RUN);
-    inject(4'b0001, 2, 0);
-    tlps.push_back(send(0, tog_tlp::KIND_MWR, 4, sid, 1'b1));
-    tlps.push_back(send(0, tog_tlp::KIND_MWR, 2, sid, 1'b1));
-    tlps.push_back(send(0, tog_tlp::KIND_MWR, 1, sid, 1'b1));
-    wait_stored(tlps[2]);
-    if (tlps[0].inject_kind != 2)
-      error("bench: the first-beat error was not armed on the TLP");
-    verdict_now(0, 1'b1, POSTED, sid, tlps[1].engine_seq, presented);
-    wait_left(tlps[1], 200);
+    // Port 1 takes its own cases beside the other ports'.
+    fork
+      begin
+        // port 1: beat 2, read purged
+        sid1 = sid_of(1, 0);
+        bind_stream(1, e, sid1, RUN);
+        inject(4'b0010, 2, 2);
+        port1.push_back(send(1, tog_tlp::KIND_MWR, 4, sid1, 1'b1));
+        port1.push_back(send(1, tog_tlp::KIND_MRD, 1, sid1, 1'b1));
+        wait_stored(port1[1]);
+        verdict_now(1, 1'b1, POSTED, sid1, port1[0].engine_seq, presented1);
+        wait_left(port1[0], 200);
+        cycles(50);
+        verdict_now(1, 1'b1, NONPOSTED, sid1, port1[1].engine_seq, presented1);
 
-    // port 1: beat 2, read purged
-    sid = sid_of(1, 0);
-    bind_stream(1, e, sid, RUN);
-    inject(4'b0010, 2, 2);
-    tlps.push_back(send(1, tog_tlp::KIND_MWR, 4, sid, 1'b1));
-    tlps.push_back(send(1, tog_tlp::KIND_MRD, 1, sid, 1'b1));
-    wait_stored(tlps[4]);
-    verdict_now(1, 1'b1, POSTED, sid, tlps[3].engine_seq, presented);
-    wait_left(tlps[3], 200);
-    cycles(50);
-    verdict_now(1, 1'b1, NONPOSTED, sid, tlps[4].engine_seq, presented);
+        // port 1: links reused deep in the buffer
+        links_reused(1);
+      end
+      begin
+        // port 0: first beat, two of three covered
+        sid = sid_of(0, 0);
+        bind_stream(0, e, sid, RUN);
+        inject(4'b0001, 2, 0);
+        tlps.push_back(send(0, tog_tlp::KIND_MWR, 4, sid, 1'b1));
+        tlps.push_back(send(0, tog_tlp::KIND_MWR, 2, sid, 1'b1));
+        tlps.push_back(send(0, tog_tlp::KIND_MWR, 1, sid, 1'b1));
+        wait_stored(tlps[2]);
+        if (tlps[0].inject_kind != 2)
+          error("bench: the first-beat error was not armed on the TLP");
+        verdict_now(0, 1'b1, POSTED, sid, tlps[1].engine_seq, presented);
+        wait_left(tlps[1], 200);
 
-    // port 2: single-bit error
-    inject(4'b0100, 1, 1);
-    tlps.push_back(send(2, tog_tlp::KIND_MWR, 3, unbound_sid(2, 0), 1'b0));
-    wait_left(tlps[5], 200);
+        // port 2: single-bit error
+        inject(4'b0100, 1, 1);
+        tlps.push_back(send(2, tog_tlp::KIND_MWR, 3, unbound_sid(2, 0), 1'b0));
+        wait_left(tlps[3], 200);
 
-    // port 3: arm skips a read
-    inject(4'b1000, 2, 0);
-    tlps.push_back(send(3, tog_tlp::KIND_MRD, 1, unbound_sid(3, 0), 1'b0));
-    tlps.push_back(send(3, tog_tlp::KIND_MWR, 1, unbound_sid(3, 0), 1'b1));
-    wait_left(tlps[7], 200);
+        // port 3: arm skips a read
+        inject(4'b1000, 2, 0);
+        tlps.push_back(send(3, tog_tlp::KIND_MRD, 1, unbound_sid(3, 0), 1'b0));
+        tlps.push_back(send(3, tog_tlp::KIND_MWR, 1, unbound_sid(3, 0), 1'b1));
+        wait_left(tlps[5], 200);
 
-    // port 3: short TLP drops the arm
-    inject(4'b1000, 2, 3);
-    tlps.push_back(send(3, tog_tlp::KIND_CPLD, 3, unbound_sid(3, 1), 1'b0));
-    tlps.push_back(send(3, tog_tlp::KIND_MWR, 4, unbound_sid(3, 1), 1'b0));
-    wait_left(tlps[9], 200);
+        // port 3: short TLP drops the arm
+        inject(4'b1000, 2, 3);
+        tlps.push_back(send(3, tog_tlp::KIND_CPLD, 3, unbound_sid(3, 1), 1'b0));
+        tlps.push_back(send(3, tog_tlp::KIND_MWR, 4, unbound_sid(3, 1), 1'b0));
+        wait_left(tlps[7], 200);
 
-    // ports 2 and 3: arm replaced
-    inject(4'b1100, 2, 0);
-    inject(4'b1100, 1, 0);
-    tlps.push_back(send(2, tog_tlp::KIND_CPLD, 2, unbound_sid(2, 1), 1'b0));
-    tlps.push_back(send(3, tog_tlp::KIND_MSGD, 2, unbound_sid(3, 2), 1'b0));
-    wait_left(tlps[11], 200);
+        // ports 2 and 3: arm replaced
+        inject(4'b1100, 2, 0);
+        inject(4'b1100, 1, 0);
+        tlps.push_back(send(2, tog_tlp::KIND_CPLD, 2, unbound_sid(2, 1), 1'b0));
+        tlps.push_back(send(3, tog_tlp::KIND_MSGD, 2, unbound_sid(3, 2), 1'b0));
+        wait_left(tlps[9], 200);
+      end
+    join
 
     drain(2000);
     final_checks(1'b1);
