@@ -24,8 +24,8 @@ tog_port,bench_measure_end_ns,4270.9
 tog_port,bench_measure_start_ns,2050.9
 tog_port,bench_onebeat_tlps_per_cycle,0.533
 tog_port,bench_verdict_latency_cycles,15
-tog_port,cell_area_um2,20354.6
-tog_port,core_area_um2,51295.2
+tog_port,cell_area_um2,20765.6
+tog_port,core_area_um2,52039.4
 tog_port,die_area_um2,52288.6
 tog_port,excepted_endpoints,0
 tog_port,exceptions,4
