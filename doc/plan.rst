@@ -505,7 +505,9 @@ The partition's outline comes from its measured area at 63% utilization. At
 8 streams that is 14,278 um2 of cells, 2,120 um2 more once every flip-flop is a
 scan flip-flop, 14,747 um2 of macros and about 1,320 um2 of taps and placement
 buffers, 32,465 um2 in all. The width is set at 198 um so that the top stays near
-520 um wide, and the height follows at 264 um. The macro columns are 126, 168 and
+520 um wide, and the height follows at 264 um. The repaired RTL places at
+33,600 um2 in the same outline, so the core reaches to one row (0.27 um) inside
+the die, 52,039 um2, where the placed cells, taps and macros fill 64.6%. The macro columns are 126, 168 and
 210 um tall and stand centred on the east edge, which leaves strips above and
 below them where each bank's data wires cross the columns on every layer.
 
