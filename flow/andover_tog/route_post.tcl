@@ -56,10 +56,10 @@ if {[llength $port_clocks]} {
   port_uncertainty $port_clocks [expr {8 + $port_margin}]
 }
 
-set misses [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene slow])}]
-if {$misses >= 0} {
-  puts "Hold ECO: no end misses hold"
-} else {
+# An ECO in place: every placed cell is held, the script adds or resizes cells,
+# only the new cells are legalized, and the nets that a new, moved or resized
+# cell touches are routed again. Gives the number of nets routed again.
+proc eco_in_place {script} {
   set block [ord::get_db_block]
   set before [dict create]
   set locked {}
@@ -72,19 +72,13 @@ if {$misses >= 0} {
   }
 
   global_route -start_incremental
-  set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-  unset_dont_use $hold_cells
-  # A margin just under zero keeps the repair from padding ends that already
-  # meet hold, which took 600 hold cells where 60 served.
-  repair_timing -hold -hold_margin -0.1 -match_cell_footprint -skip_cell_moves -verbose
-  set_dont_use $hold_cells
+  uplevel 1 $script
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
 
-  # wires of every net that a new, moved or resized cell touches
   set changed [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -103,11 +97,26 @@ if {$misses >= 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "Hold ECO: [dict size $changed] nets routed again"
   global_route -end_incremental
   if {[dict size $changed] > 0} {
     detailed_route {*}$::all_args
   }
+  return [dict size $changed]
+}
+
+set misses [expr {min([worst_slack -min -scene fast], [worst_slack -min -scene slow])}]
+if {$misses >= 0} {
+  puts "Hold ECO: no end misses hold"
+} else {
+  set routed [eco_in_place {
+    set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+    unset_dont_use $hold_cells
+    # A margin just under zero keeps the repair from padding ends that already
+    # meet hold, which took 600 hold cells where 60 served.
+    repair_timing -hold -hold_margin -0.1 -match_cell_footprint -skip_cell_moves -verbose
+    set_dont_use $hold_cells
+  }]
+  puts "Hold ECO: $routed nets routed again"
 }
 if {[llength $port_clocks]} {
   port_uncertainty $port_clocks ""
@@ -126,5 +135,62 @@ if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)
   extract_and_read
   report_modes "detailed route, extracted, after the slew ECO"
+}
+
+# Weak drivers of long routes. Where an RVT or LVT BUFx2 drove a route of over
+# 120 um (5 to 6.4 kOhm), sign-off's timer read far-end slews of 0.32 to 0.43 ns
+# that the router's own timer put at 0.19 to 0.28 ns, so no repair saw them.
+# Those drivers take the SLVT cell of the same footprint, which leaves every
+# wire as it is. A partition's output pin that still breaks the limit gets a
+# buffer at the pin, routed in place.
+set block [ord::get_db_block]
+set long_route [ord::microns_to_dbu 120.0]
+set swapped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [[$net getWire] getLength] <= $long_route} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUFx2_ASAP7_75t_[RL]$} [[$inst getMaster] getName]]} {
+      replace_cell [get_cells [$inst getName]] BUFx2_ASAP7_75t_SL
+      incr swapped
+    }
+  }
+}
+puts "Slew ECO: $swapped BUFx2 drivers of long routes in SLVT"
+
+# 5% of the limit is kept in hand, since the two timers differ by that much on
+# these routes.
+set pin_nets {}
+set pin_limit 304.0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tog_port"] -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[get_property $load slew_max] > $pin_limit} {
+      lappend pin_nets [sta::sta_to_db_net $net]
+      break
+    }
+  }
+}
+set pin_nets [lsort -unique $pin_nets]
+if {[llength $pin_nets]} {
+  set routed [eco_in_place {
+    foreach dbnet $pin_nets {
+      foreach iterm [$dbnet getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+        }
+      }
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [$dbnet getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name pin_slew -net_name pin_slew
+    }
+  }]
+  puts "Slew ECO: [llength $pin_nets] partition output nets buffered at the pin, $routed nets routed again"
+}
+if {$swapped || [llength $pin_nets]} {
+  extract_and_read
+  report_modes "detailed route, extracted, after the weak-driver ECO"
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
