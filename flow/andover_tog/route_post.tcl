@@ -193,4 +193,21 @@ if {$swapped || [llength $pin_nets]} {
   extract_and_read
   report_modes "detailed route, extracted, after the weak-driver ECO"
 }
+
+# Setup ECO on the top's own paths. In mode func the partitions' scan_in pins
+# read up to 15 ps late against their budgets, while scan_en holds every scan
+# flip-flop on its D input and sign-off passes them. The routed repair spent
+# its rounds on them and left input paths of the edge stations 1.5 ps short in
+# flat timing, so it runs once more with those pins out of its timing, for this
+# repair alone.
+if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
+  set scan_pins [get_pins u_port*/scan_in*]
+  set_mode func
+  set_false_path -to $scan_pins
+  source $::env(ROUTED_REPAIR_TCL)
+  set_mode func
+  unset_path_exceptions -to $scan_pins
+  extract_and_read
+  report_modes "detailed route, extracted, after the setup ECO of the top's own paths"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
