@@ -1,23 +1,23 @@
 name,figure,value
-andover_tog,bench_cycles,7421
-andover_tog,bench_egress_beats_per_cycle,0.893
+andover_tog,bench_cycles,7437
+andover_tog,bench_egress_beats_per_cycle,0.972
 andover_tog,bench_measure_end_ns,4270.9
 andover_tog,bench_measure_start_ns,2050.9
-andover_tog,bench_onebeat_tlps_per_cycle,0.476
+andover_tog,bench_onebeat_tlps_per_cycle,0.533
 andover_tog,bench_verdict_latency_cycles,15
-andover_tog,cell_area_um2,13980.2
+andover_tog,cell_area_um2,13907.1
 andover_tog,core_area_um2,316229
 andover_tog,die_area_um2,318671
 andover_tog,excepted_endpoints,458
 andover_tog,exceptions,14
-andover_tog,hold_slack_ns,0.004604
+andover_tog,hold_slack_ns,0.000288
 andover_tog,max_delays_ns,10.7407
 andover_tog,period_ns,0.7407
-andover_tog,power_mw,470.148
-andover_tog,setup_slack_ns,0.014638
-andover_tog,synth_cells,47507
+andover_tog,power_mw,487.646
+andover_tog,setup_slack_ns,0.002107
+andover_tog,synth_cells,50247
 andover_tog,timed_endpoints,93501
-andover_tog,wire_length_um,2.38001e+06
+andover_tog,wire_length_um,2.41156e+06
 tog_port,bench_cycles,7437
 tog_port,bench_egress_beats_per_cycle,0.972
 tog_port,bench_measure_end_ns,4270.9
