@@ -10,11 +10,11 @@ andover_tog,core_area_um2,316229
 andover_tog,die_area_um2,318671
 andover_tog,excepted_endpoints,458
 andover_tog,exceptions,14
-andover_tog,hold_slack_ns,0.000288
+andover_tog,hold_slack_ns,0.000281
 andover_tog,max_delays_ns,10.7407
 andover_tog,period_ns,0.7407
 andover_tog,power_mw,487.646
-andover_tog,setup_slack_ns,0.002107
+andover_tog,setup_slack_ns,0.024971
 andover_tog,synth_cells,50247
 andover_tog,timed_endpoints,93501
 andover_tog,wire_length_um,2.41156e+06
