@@ -2,10 +2,12 @@ Repairs after release 1.0: tagging at the pins, kept fails, the error queue, the
 ===============================================================================================
 
 Four breaks of the interface specification were mended in the RTL, and both
-levels were laid out again from the mended RTL. The partition's layout passes
-every sign-off check. The top's layout and flat timing each miss setup by about
-3 ps on one new path, and the partition's placed utilization is 0.5 points over
-its tolerance, so this round is not signed off.
+levels were laid out twice from the mended RTL. On the first layout the top and
+flat timing missed setup by about 3 ps on one new path, the top had 5 pins over
+the slew limit, and the partition's placed utilization was 0.5 points over its
+tolerance. On the second, the partition's ``--release`` run ends in SIGNOFF
+PASS and flat timing passes, while the top's ``--release`` run fails its static
+drop on VDD (2.63% against 2%) and its record, so the top is not signed off.
 
 The mends
 ---------
@@ -169,13 +171,134 @@ The top's floorplan checks did not run, since ``make checks`` stops at the
 partition's failure. The partition's utilization rose from 64.9% with the lookup
 queues (about 500 flip-flops).
 
+Second layout
+-------------
+
+CI on the first layout failed on the top's slack check and on the top's mutant
+draw (25 of 30 caught, against 26), and would have failed on the partition's
+utilization. The second layout changes the following, each from its cause.
+
+The class decode. The look stations now take ``hdr[126]`` and ``hdr[124:120]``
+straight from the pins, and the class is decoded between the last station and
+the partition's ``ig_look_class`` pins, a path that starts at a register. The
+partition's ports and netlist are unchanged.
+
+The partition's utilization. Its placed cells, taps and macros take 33,610 um2,
+which the locked outline (52,300 um2 at most) cannot grow to hold at 63%. A
+placement with the timing-driven placer's repairs left virtual put 33,561 um2
+in place, since the later electrical repair inserted 4,914 buffers in their
+stead, so that was dropped. The core now reaches to one row (0.27 um) inside the
+die, which keeps the rails and end caps inside it: 52,039 um2, 64.6%.
+
+The top's slew. On the first layout, and again after a routed repair that aimed
+20% under the limit, the misses were two-pin nets 87 to 108 um long as placed
+and 165 to 232 um as routed round the corners of the strip and spine, whose
+buffering on the routed design failed to route and was taken back (20 pins over
+in the router's own timer at the 20% aim, 3 at 2%). Three runs followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Change
+     - Sign-off slew
+     - Sign-off setup / hold (ps)
+   * - 5
+     - routed repair aiming 20% under the limit
+     - 8 pins over, 0.3655 ns
+     - +1.9 / +1.0
+   * - 6
+     - slew repaired on the global routes, 10% under the limit; routed repair
+       at 2% again
+     - 5 pins over, 0.3428 ns
+     - +2.5 / +0.3
+   * - 9
+     - BUFx2 barred from every repair of the top
+     - not judged: the flow ended at -36 ps on the edge stations' inputs
+     - not run
+   * - 10
+     - run 6 with a weak-driver ECO after the routed repair
+     - 0 pins over
+     - +2.1 / +0.3
+   * - 11
+     - run 10 with a second routed setup repair on the top's own paths
+     - 0 pins over
+     - +25.0 / +0.3
+
+In run 6 two of the misses were RVT BUFx2 drivers of 125 and 142 um routes (4.9
+and 5.4 kOhm), which the router's timer read at 188 and 194 ps and sign-off at
+324 and 343 ps; the third was a ``u_port0`` output net of 153 um that both read
+over the limit and the routed repair could not buffer. The ECO of run 10 swaps
+every RVT or LVT BUFx2 that drives a route over 120 um to the SLVT cell of the
+same footprint (31 cells, no wire changes) and buffers each partition output
+net still over 304 ps at its pin (3 nets, 6 nets routed again). Run 9 was
+discarded and run 6's database restored. Runs 10 and 11 redid the routing stage
+from it and repeated run 6 exactly up to the new steps (the same hold ECO and
+repair rounds); every stage of both levels ran at eight threads.
+
+Flat timing on run 10 missed setup by 1.5 ps on ``vd1_seq[11]`` to
+``u_edge_vd1.data_q[11]``, behind five hold cells. The router's routed repair
+had spent its rounds on the partitions' ``scan_in`` pins, which read up to
+15 ps late against their budgets in mode ``func`` while ``scan_en`` holds every
+scan flip-flop on its D input, and which sign-off passes. Run 11 repairs once
+more with those pins out of the repair's timing alone. The top's own paths went
+from -0.6 to +10.7 ps in the router's timer, and to +14.9 ps in its final timing
+after fill, and flat timing then passes.
+
+::
+
+    tog_port, --release     SIGNOFF PASS tog_port: 29 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults
+                            setup +6.4 ps, hold +6.1 ps, IR 0.59%, DRC 0, coverage
+                            99.47% / 98.27%, mutants 96.7% / 85%, 106.4 mW
+    andover_tog, --release  SIGNOFF FAIL andover_tog (not signed off): 28 passed;
+                            failed: ir, record
+                            fail drop/VDD: 2.6256 % (at most 2), 18.4 mV at u_port0
+                            fail excepted_endpoints: 454, recorded as 458
+                            setup +25.0 ps, hold +0.3 ps, slew 0 pins over, DRC 0
+                            (658 windows), coverage 99.00% / 98.01%, mutants 90% / 95%,
+                            487.7 mW, port skew 22.3 ps
+    flat timing             slow setup +7.6 ps, fast hold +2.5 ps; every port group
+                            within its budget in all four contexts
+    scan shift              PASS, 8 chains (partition); PASS, 39 chains (top)
+    xcheck                  PASS, every control output known in every cycle
+    make checks             check_utilization PASS 64.6% (33610 of 52039 um2);
+                            macros, pins, layers, scan, vt and the top's floorplan PASS
+
+The partition's first ``--release`` run on this layout failed only its record,
+on the cell area (20,766 um2 against 20,355, 2.02%); that figure and the core
+area were recorded by a run of the placement check, and the second run passed.
+The top's figures were recorded by a run of its placement, routing, slack,
+power, size and bench checks on run 10.
+
+Bench cases for the mutant draws. Four cases catch four survivors of the top's
+draw, each seen failing with its mutant applied: in ``errlog``, a fail and a
+double-bit error side by side at port 2's first error queue entry (survivor 27,
+the queue's rotate by two); in ``rebind``, untrusted TLPs of bound streams
+behind the pins of ports 2 and 3 leave the stream's trusted-busy bit clear
+(control 95 and 99, ``arriving_trusted`` in ``u_port3`` and ``u_port2``); in
+``ecc``, port 1's payload links rewritten deep in the buffer while older links
+are live (survivor 14, ``link_row`` of ``u_port1``). The top's draw then catches
+27 of 30 and 19 of 20. Survivor 0 of that draw and 99 and 102 of the
+partition's lie in the lookup backlog, which the register port cannot fill
+past one entry.
+
 What is left
 ------------
 
-- The class decode at the block's pins: the copy should carry the header bits
-  that the class needs, so that the look station takes its pins directly, and
-  the partition decodes the class.
-- The scan-enable slew at ``u_edge_eg0`` after the top's routed repair.
-- The partition's utilization, 0.5 points over its tolerance.
-- A test that fills the lookup's backlog, for survivors 99 and 102.
-- The top's whole run and a layout of one thread count.
+- The top's record of its excepted endpoints (454), a run of the exceptions
+  check with ``--record``, and then a top ``--release`` run.
+
+- The top's static drop on VDD, 2.63% against its 2% share, at the four
+  partitions (the spine's cells stay under 1.7%; VSS 1.38%). Release 1.0 read
+  1.51% on VDD and 1.83% on VSS. The top's grid over each partition holds the
+  same vias on both supplies (931 M6 to M7, 456 M7 to M8, 432 M8 to M9 over
+  ``u_port0``), and the only change at the partitions' supply pins is the inset
+  core, which moved the partition's M5 and M6 straps 0.81 um. The drop is read
+  at one node of each partition, so the likely mend is M5 and M6 offsets that
+  put the straps back where they stood (0.3 + 0.81 um and 0.513 + 0.81 um); it
+  needs both levels laid out and signed off again.
+- Survivors 99 and 102 of the partition's draw and 0 of the top's, in the
+  lookup backlog, which the register port cannot fill past one entry; 2 and 109
+  of the partition's draw have no case yet.
+- The top's hold slack, +0.3 ps at sign-off.

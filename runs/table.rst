@@ -256,3 +256,62 @@ corners. Area is the level's outline.
      - not judged
      - not run
      - 520.4 x 612.4
+   * - ``repairs``, partition, second layout
+     - ``tog_port``
+     - core one row inside the die, whole sign-off run with ``--release``,
+       SIGNOFF PASS
+     - +6.4 (sign-off)
+     - 0
+     - +6.1
+     - 2 (global route)
+     - 0
+     - 198.0 x 264.1
+   * - ``repairs``, top, run 5
+     - ``andover_tog``
+     - class decoded behind the look stations; routed slew repair at 20%;
+       sign-off slack and electrical
+     - +1.9 (sign-off)
+     - 0
+     - +1.0
+     - not judged
+     - not run
+     - 520.4 x 612.4
+   * - ``repairs``, top, run 6
+     - ``andover_tog``
+     - slew repaired on the global routes; sign-off slack and electrical
+       (5 pins over the slew limit)
+     - +2.5 (sign-off)
+     - 0
+     - +0.3
+     - not judged
+     - not run
+     - 520.4 x 612.4
+   * - ``repairs``, top, run 9
+     - ``andover_tog``
+     - BUFx2 barred from the top's repairs; stopped after routing
+     - -36.3 (flow)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - 520.4 x 612.4
+   * - ``repairs``, top, run 10
+     - ``andover_tog``
+     - run 6 with the weak-driver ECO; sign-off slack and electrical pass,
+       flat setup -1.5 ps
+     - +2.1 (sign-off)
+     - 0
+     - +0.3
+     - not judged
+     - not run
+     - 520.4 x 612.4
+   * - ``repairs``, top, run 11
+     - ``andover_tog``
+     - run 10 with the second routed setup repair; whole sign-off run with
+       ``--release``, SIGNOFF FAIL on IR drop (VDD 2.63%) and the record
+     - +25.0 (sign-off)
+     - 0
+     - +0.3
+     - 16 (global route)
+     - 0
+     - 520.4 x 612.4
