@@ -286,8 +286,9 @@ past one entry.
 What is left
 ------------
 
-- The top's record of its excepted endpoints (454), a run of the exceptions
-  check with ``--record``, and then a top ``--release`` run.
+- A top ``--release`` run after the record of its excepted endpoints (454),
+  which a run of the exceptions check with ``--record`` wrote after the
+  ``--release`` run above.
 
 - The top's static drop on VDD, 2.63% against its 2% share, at the four
   partitions (the spine's cells stay under 1.7%; VSS 1.38%). Release 1.0 read

@@ -8,7 +8,7 @@ andover_tog,bench_verdict_latency_cycles,15
 andover_tog,cell_area_um2,13907.1
 andover_tog,core_area_um2,316229
 andover_tog,die_area_um2,318671
-andover_tog,excepted_endpoints,458
+andover_tog,excepted_endpoints,454
 andover_tog,exceptions,14
 andover_tog,hold_slack_ns,0.000281
 andover_tog,max_delays_ns,10.7407

@@ -24,7 +24,8 @@ RTL and passes now. Both levels were laid out again from the mended RTL
 in SIGNOFF PASS on that layout, and flat timing passes. The top's ends in
 SIGNOFF FAIL on two checks: its static drop on VDD is 2.63% against its 2%
 share, at the partitions, and its record, whose count of excepted endpoints
-(454 against 458) was not recorded again before the run. The top is therefore
+(454 against 458) had not been recorded again before the run; it has been
+since, in a run of its own, and no top `--release` run followed. The top is therefore
 not signed off. CI takes about 48 minutes against its 30.
 
 The tools that synthesize, place and route, simulate and check equivalence,
@@ -120,8 +121,9 @@ Open:
   straps 0.81 um. Straps put back at their old places would need both levels
   laid out and signed off again (`runs/repairs.rst`).
 - The top's record check failed on its count of excepted endpoints, 454
-  against the 458 recorded on release 1.0's layout; the figure follows the
-  layout's netlist and was not recorded again before the `--release` run.
+  against the 458 recorded on release 1.0's layout. The figure follows the
+  layout's netlist; it was recorded afterwards by a run of the exceptions check,
+  and the top's `--release` run was not repeated.
 - Mutant survivors without a case: 99 and 102 of the partition's draw and 0 of
   the top's lie in the lookup's backlog, which grows only in a configuration
   write's commit cycle, and writes through the register port come about 45
