@@ -295,10 +295,12 @@ What is left
   1.51% on VDD and 1.83% on VSS. The top's grid over each partition holds the
   same vias on both supplies (931 M6 to M7, 456 M7 to M8, 432 M8 to M9 over
   ``u_port0``), and the only change at the partitions' supply pins is the inset
-  core, which moved the partition's M5 and M6 straps 0.81 um. The drop is read
-  at one node of each partition, so the likely mend is M5 and M6 offsets that
-  put the straps back where they stood (0.3 + 0.81 um and 0.513 + 0.81 um); it
-  needs both levels laid out and signed off again.
+  core, which moved the partition's M5 and M6 straps 0.81 um. In a build of its
+  own, outside the tree, with the partition's M5 and M6 offsets at 1.11 and
+  1.323 um (the straps back where they stood) and both levels laid out again
+  from this commit's flow, sign-off's IR check read 1.57% on VDD and 1.23% on
+  VSS (the partitions' power taken from the partition's run above). That change
+  needs both levels' sign-off runs before it goes into the flow.
 - Survivors 99 and 102 of the partition's draw and 0 of the top's, in the
   lookup backlog, which the register port cannot fill past one entry; 2 and 109
   of the partition's draw have no case yet.

@@ -118,8 +118,9 @@ Open:
   spine's own cells stay under 1.7%). Release 1.0 read 1.51%. The top's grid
   over the partitions holds the same vias on both supplies, and the change at
   the partitions' supply pins is the inset core, which moved their M5 and M6
-  straps 0.81 um. Straps put back at their old places would need both levels
-  laid out and signed off again (`runs/repairs.rst`).
+  straps 0.81 um. A build outside the tree with the straps back at their old
+  places read 1.57% and 1.23%; that change needs both levels signed off again
+  before it goes into the flow (`runs/repairs.rst`).
 - The top's record check failed on its count of excepted endpoints, 454
   against the 458 recorded on release 1.0's layout. The figure follows the
   layout's netlist; it was recorded afterwards by a run of the exceptions check,
