@@ -1908,52 +1908,59 @@ module andover_tb;
 
   // On ports 0 and 1 a verified TLP waits at the head of its queue for room in the release
   // grants, with the egress held, while its stream fails: a write of entry 0 on port 0, and a
-  // completion on port 1, whose entry 1 is bound again after its fill stream's purge. The TLPs
-  // to discard behind the head must go ahead of it, so the purge ends with the egress still held.
-  // Once the egress takes beats again the head leaves, and on port 0 the reads behind it follow.
+  // completion on port 1, whose entry 1 is bound again after its fill stream's purge. Port 0
+  // runs the write case on entry 7 in the same window. The TLPs to discard behind each head
+  // must go ahead of it, so the purge ends with the egress still held. Once the egress takes
+  // beats again every head leaves, and on port 0 the reads behind the first head follow.
   task automatic purge_behind_head();
-    tog_tlp heads [2][$];
+    int head_port [3] = '{0, 1, 0};
+    int head_entry [3] = '{0, 1, 7};
+    tog_tlp heads [3][$];
     tog_tlp reads [$];
-    logic [7:0] sid [2];
-    logic [1:0] cls [2];
+    logic [7:0] sid [3];
+    logic [1:0] cls [3];
     logic [31:0] value;
-    for (int p = 0; p < 2; p++) begin
-      sid[p] = (p == 0) ? entry_sid(0) : sid_of(1, 3);
-      cls[p] = (p == 0) ? POSTED : COMPLETION;
+    sid[0] = entry_sid(0);
+    sid[1] = sid_of(1, 3);
+    sid[2] = entry_sid(7);
+    cls = '{POSTED, COMPLETION, POSTED};
+    for (int p = 0; p < 2; p++)
       settle(p, 3000);
-      bind_stream(p, p, sid[p], RUN);
-      ready_percent[p] = 0;
-    end
+    for (int h = 0; h < 3; h++)
+      bind_stream(head_port[h], head_entry[h], sid[h], RUN);
     for (int p = 0; p < 2; p++) begin
+      ready_percent[p] = 0;
       for (int k = 0; k < 24; k++)
         void'(send(p, tog_tlp::KIND_MWR, 1, unbound_sid(p, 2), 1'b0));
-      for (int k = 0; k < 10; k++)
-        heads[p].push_back(send(p, class_kind(cls[p], 1'b1), 1, sid[p], 1'b1));
     end
+    for (int h = 0; h < 3; h++)
+      for (int k = 0; k < 10; k++)
+        heads[h].push_back(send(head_port[h], class_kind(cls[h], 1'b1), 1, sid[h], 1'b1));
     for (int k = 0; k < 2; k++)
       reads.push_back(send(0, tog_tlp::KIND_MRD, 1, sid[0], 1'b1));
     wait_stored(reads[1]);
     wait_stored(heads[1][9]);
     cycles(20);
-    for (int p = 0; p < 2; p++)
-      verdict_later(p, 1'b1, cls[p], sid[p], heads[p][0].engine_seq);
+    for (int h = 0; h < 3; h++)
+      verdict_later(head_port[h], 1'b1, cls[h], sid[h], heads[h][0].engine_seq);
     verdict_later(0, 1'b1, NONPOSTED, sid[0], reads[1].engine_seq);
     cycles(20);
-    for (int p = 0; p < 2; p++)
-      verdict_later(p, 1'b0, cls[p], sid[p], heads[p][0].engine_seq);
+    for (int h = 0; h < 3; h++)
+      verdict_later(head_port[h], 1'b0, cls[h], sid[h], heads[h][0].engine_seq);
     cycles(tog_port_model::PURGE_GRACE + 40);
     for (int p = 0; p < 2; p++) begin
       reg_read(count_addr(p, 5), value);
       if (!model[p].purges_counted(value))
         error($sformatf("port %0d: COUNT[5] is %0d with the egress held behind a verified head (%s)", p, value,
                         model[p].purges_describe()));
-      if (heads[p][0].status != tog_tlp::HELD)
-        error($sformatf("port %0d: %s is not held with the egress held", p, heads[p][0].describe()));
     end
+    for (int h = 0; h < 3; h++)
+      if (heads[h][0].status != tog_tlp::HELD)
+        error($sformatf("port %0d: %s is not held with the egress held", head_port[h], heads[h][0].describe()));
     for (int p = 0; p < 2; p++)
       ready_percent[p] = 100;
-    for (int p = 0; p < 2; p++)
-      wait_left(heads[p][0], 500);
+    for (int h = 0; h < 3; h++)
+      wait_left(heads[h][0], 500);
     foreach (reads[i])
       wait_left(reads[i], 200);
   endtask
