@@ -5,7 +5,7 @@ andover_tog,bench_measure_end_ns,4270.9
 andover_tog,bench_measure_start_ns,2050.9
 andover_tog,bench_onebeat_tlps_per_cycle,0.533
 andover_tog,bench_verdict_latency_cycles,15
-andover_tog,cell_area_um2,13907.1
+andover_tog,cell_area_um2,13541.9
 andover_tog,core_area_um2,316229
 andover_tog,die_area_um2,318671
 andover_tog,excepted_endpoints,454
