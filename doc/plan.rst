@@ -479,6 +479,9 @@ onto the partitions' M6 pins through 0.288 um M7 straps. In the spine and the
 north strip the M5 straps reach the mesh through 0.288 um M6 and M7 straps,
 since a via stack from M5 to M8 would leave M6 pads wider than the kit allows.
 At 0.288 um the kit's via rule makes every V6 a bar across its M7 strap. The
+partition's M5 and M6 straps stand 1.38 and 1.593 um from its die's edge on a
+5.4 um pitch. With both 0.81 um nearer the edge the top's static drop on VDD at
+the partitions read 2.63% against 1.57%, so these places are kept. The
 3% static IR-drop budget is split into 2% for the top's grid from its feed
 points to the partitions' pins and 1% inside a partition, since the two drops
 add.
@@ -507,7 +510,7 @@ scan flip-flop, 14,747 um2 of macros and about 1,320 um2 of taps and placement
 buffers, 32,465 um2 in all. The width is set at 198 um so that the top stays near
 520 um wide, and the height follows at 264 um. The repaired RTL places at
 33,600 um2 in the same outline, so the core reaches to one row (0.27 um) inside
-the die, 52,039 um2, where the placed cells, taps and macros fill 64.6%. The macro columns are 126, 168 and
+the die, 52,039 um2, where the placed cells, taps and macros fill 64.7%. The macro columns are 126, 168 and
 210 um tall and stand centred on the east edge, which leaves strips above and
 below them where each bank's data wires cross the columns on every layer.
 

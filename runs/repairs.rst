@@ -2,12 +2,13 @@ Repairs after release 1.0: tagging at the pins, kept fails, the error queue, the
 ===============================================================================================
 
 Four breaks of the interface specification were mended in the RTL, and both
-levels were laid out twice from the mended RTL. On the first layout the top and
-flat timing missed setup by about 3 ps on one new path, the top had 5 pins over
-the slew limit, and the partition's placed utilization was 0.5 points over its
-tolerance. On the second, the partition's ``--release`` run ends in SIGNOFF
-PASS and flat timing passes, while the top's ``--release`` run fails its static
-drop on VDD (2.63% against 2%) and its record, so the top is not signed off.
+levels were laid out three times from the mended RTL. On the first layout the
+top and flat timing missed setup by about 3 ps on one new path, the top had 5
+pins over the slew limit, and the partition's placed utilization was 0.5 points
+over its tolerance. On the second, the top's static drop on VDD read 2.63%
+against its 2%. The third puts the partition's straps back where they stood
+before its core was inset, and both levels' ``--release`` runs end in
+SIGNOFF PASS, with flat timing passing.
 
 The mends
 ---------
@@ -283,25 +284,100 @@ are live (survivor 14, ``link_row`` of ``u_port1``). The top's draw then catches
 partition's lie in the lookup backlog, which the register port cannot fill
 past one entry.
 
+Third layout
+------------
+
+The top's static drop on VDD on the second layout read 2.63% against its 2%
+share, at the four partitions, while VSS read 1.38% and release 1.0 had read
+1.51% on VDD. The top's grid over each partition holds the same vias on both
+supplies (931 M6 to M7, 456 M7 to M8, 432 M8 to M9 over ``u_port0``). The only
+change at the partitions' supply pins was the inset core: the partition's strap
+offsets count from the core's edge, so its M5 and M6 straps had moved 0.81 um
+towards the die's edge. The third layout sets the offsets to 1.11 um (M5) and
+1.323 um (M6), which puts the straps 1.38 and 1.593 um from the die's edge as
+before. Nothing else changed in the flow, and both levels were laid out again
+at eight threads. The bench gained one case in ``purge`` (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second layout
+     - Third layout
+   * - partition setup / hold, sign-off (ps)
+     - +6.4 / +6.1
+     - +11.3 / +6.5
+   * - partition IR drop, worse supply
+     - 0.59%
+     - 0.43%
+   * - top setup / hold, sign-off (ps)
+     - +25.0 / +0.3
+     - +20.4 / +1.9
+   * - top's own paths in the router's timer, after fill (ps)
+     - +14.9
+     - +18.5
+   * - top IR drop, VDD / VSS
+     - 2.63% / 1.38%
+     - 1.57% / 1.87%
+   * - flat timing, slow setup / fast hold (ps)
+     - +7.6 / +2.5
+     - +6.1 / +2.6
+   * - partition placed utilization
+     - 64.6%
+     - 64.7%
+
+The top's worst hold end is now ``scan_in[32]`` to a scan input of the register
+file at the fast corner (+1.9 ps), so every other end reads more, among them
+the edge station's input that read +0.3 ps on the second layout. The partitions' ``scan_in`` pins in mode ``func``
+still read up to 21 ps late in the router's timer against the budget view,
+which sign-off passes as before.
+
+The ``purge`` run now holds a verified write of port 0's entry 7 at the head of
+its queue, with the egress held, while its stream fails: the writes behind it
+must be discarded first and counted in COUNT[5] before the egress runs again,
+and the head must then leave. A release queue that forgets its pick of the N
+slot ahead of H (survivor 2 of the partition's draw, ``picks_kept`` of entry 7's
+posted queue) discards the head instead, and the run fails on COUNT[5]. The
+partition's draw then catches 30 of 30.
+
+::
+
+    tog_port, --release     SIGNOFF PASS tog_port: 29 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults
+                            setup +11.3 ps, hold +6.5 ps, IR 0.43% (VDD) and 0.43% (VSS),
+                            DRC 0, coverage 99.47% / 98.27%, mutants 100% / 85%, 105.8 mW
+    andover_tog, --release  SIGNOFF PASS andover_tog: 30 passed; not applicable: frozen,
+                            antenna, rebuilt, faults
+                            drop/VDD 1.5734 % (at most 2), 11 mV at load_slew30184
+                            drop/VSS 1.8724 % (at most 2), 13.1 mV at u_port2
+                            setup +20.4 ps, hold +1.9 ps, slew 0 pins over (0.2721 ns
+                            worst), DRC 0 (658 windows), coverage 99.00% / 98.01%,
+                            mutants 90% / 95%, 483.9 mW, port skew 28.2 ps
+    flat timing             PASS, worst setup +6.1 ps, worst hold +2.6 ps; every port
+                            group within its budget in all four contexts
+    scan shift              PASS, 8 chains (partition); PASS, 39 chains (top)
+    xcheck                  PASS, every control output known in every cycle
+    equivalence             EQUIVALENT: partition netlist, partition and top scan netlists
+    make checks             check_utilization PASS 64.7% (33661 of 52039 um2);
+                            macros, pins, layers, scan, vt and the top's floorplan PASS
+
 What is left
 ------------
 
-- A top ``--release`` run after the record of its excepted endpoints (454),
-  which a run of the exceptions check with ``--record`` wrote after the
-  ``--release`` run above.
-
-- The top's static drop on VDD, 2.63% against its 2% share, at the four
-  partitions (the spine's cells stay under 1.7%; VSS 1.38%). Release 1.0 read
-  1.51% on VDD and 1.83% on VSS. The top's grid over each partition holds the
-  same vias on both supplies (931 M6 to M7, 456 M7 to M8, 432 M8 to M9 over
-  ``u_port0``), and the only change at the partitions' supply pins is the inset
-  core, which moved the partition's M5 and M6 straps 0.81 um. In a build of its
-  own, outside the tree, with the partition's M5 and M6 offsets at 1.11 and
-  1.323 um (the straps back where they stood) and both levels laid out again
-  from this commit's flow, sign-off's IR check read 1.57% on VDD and 1.23% on
-  VSS (the partitions' power taken from the partition's run above). That change
-  needs both levels' sign-off runs before it goes into the flow.
+- ``make signoff`` from a clean checkout on this layout. Both levels were
+  built by ``make flow`` at c03e00a, and the runs above were made one by one on
+  that build.
+- The top's static drop on VSS, 1.87% against 2% at ``u_port2`` in the
+  ``--release`` run. A run of the IR check without the power check on the same
+  layout, which gave it other cell powers, read 1.23%.
 - Survivors 99 and 102 of the partition's draw and 0 of the top's, in the
-  lookup backlog, which the register port cannot fill past one entry; 2 and 109
-  of the partition's draw have no case yet.
-- The top's hold slack, +0.3 ps at sign-off.
+  lookup backlog, which the register port cannot fill past one entry: it gains
+  an entry only when a ``sop`` is looked up in a write's commit cycle, and drains
+  in any cycle without a new ``sop`` at the pins.
+- Survivor 109 of the partition's draw, which shortens the busy guard after a
+  TLP (4, 2, 0 in place of 4, 3, 2, 1, 0, on entry 2 of port 0). A monitor of
+  that guard beside the design, run outside the tree over the 12 runs, differed
+  906 times over the four ports, each after a TLP discarded at ingress and never
+  after a stored one. The specification ends a TLP's arrival at its discard, so
+  busy may be clear there, and no case asks for it.
+- The top's hold slack, +1.9 ps at sign-off.

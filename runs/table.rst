@@ -315,3 +315,23 @@ corners. Area is the level's outline.
      - 16 (global route)
      - 0
      - 520.4 x 612.4
+   * - ``repairs``, partition, third layout
+     - ``tog_port``
+     - M5 and M6 straps back at their places before the core inset; whole
+       sign-off run with ``--release``, SIGNOFF PASS
+     - +11.3 (sign-off)
+     - 0
+     - +6.5
+     - 18 (global route)
+     - 0
+     - 198.0 x 264.1
+   * - ``repairs``, top, run 12
+     - ``andover_tog``
+     - third layout, on the partition of the row above; whole sign-off run
+       with ``--release``, SIGNOFF PASS
+     - +20.4 (sign-off)
+     - 0
+     - +1.9
+     - 19 (global route)
+     - 0
+     - 520.4 x 612.4

@@ -20,13 +20,10 @@ stream with a refused write and a double-bit error beside it at any
 `NUM_STREAMS`, and each half of the register bridge reads the other domain's
 reset through plain synchronizers. Each has a test that fails on release 1.0's
 RTL and passes now. Both levels were laid out again from the mended RTL
-(`runs/repairs.rst`). The partition's whole sign-off run with `--release` ends
-in SIGNOFF PASS on that layout, and flat timing passes. The top's ends in
-SIGNOFF FAIL on two checks: its static drop on VDD is 2.63% against its 2%
-share, at the partitions, and its record, whose count of excepted endpoints
-(454 against 458) had not been recorded again before the run; it has been
-since, in a run of its own, and no top `--release` run followed. The top is therefore
-not signed off. CI takes about 48 minutes against its 30.
+(`runs/repairs.rst`), and on the third layout both levels' whole sign-off runs
+with `--release` end in SIGNOFF PASS, and flat timing and the project's own
+steps pass. These were run one by one on the build of `make flow`, not by `make
+signoff` from a clean checkout (below). CI takes about 48 minutes against its 30.
 
 The tools that synthesize, place and route, simulate and check equivalence,
 with their versions and the step each one runs, are listed in
@@ -47,32 +44,32 @@ every pattern halves). Nothing else in the RTL changed.
 ## Targets and results
 
 Figures name the run that gave them (records in `runs/`). Rows of release 1.0
-describe its layout; rows of the mended RTL describe the second layout of
+describe its layout; rows of the mended RTL describe the third layout of
 `runs/repairs.rst`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | core clock, partition, slow corner, 5% OCV | 740.7 ps | sign-off setup +5.4 ps, hold +1.2 ps at every corner in both modes; routed +2.1 ps and +2.9 ps (flow) | partition's whole sign-off run with `--release`, clean build of f492eb7, `runs/release.rst` |
 | core clock, top | 740.7 ps | sign-off setup +14.6 ps, hold +4.6 ps over every corner in both modes; routed +2.4 ps and +5.5 ps (flow, against the budgeted view) | top's whole sign-off run with `--release`, clean build at 1473983, `runs/release.rst` |
-| core clock, partition, mended RTL | 740.7 ps | sign-off setup +6.4 ps, hold +6.1 ps at every corner in both modes; routed +5.5 ps and +4.4 ps (flow) | partition's whole sign-off run with `--release` on the second layout, `runs/repairs.rst` |
-| core clock, top, mended RTL | 740.7 ps | sign-off setup +25.0 ps, hold +0.3 ps over every corner in both modes; routed +14.9 ps on the top's own paths (flow, after fill, against the budgeted view) | top's whole sign-off run with `--release` on the second layout, `runs/repairs.rst` |
-| core clock, both levels flat, mended RTL | 740.7 ps | setup +7.6 ps, hold +2.5 ps (func and shift, fast corner); every port group within its budget in all four contexts | flat timing on the second layout, `runs/repairs.rst` |
-| slew, top, mended RTL | at most 0.32 ns | 0 pins over | top's whole sign-off run with `--release` on the second layout |
+| core clock, partition, mended RTL | 740.7 ps | sign-off setup +11.3 ps, hold +6.5 ps at every corner in both modes; routed +6.1 ps and +6.4 ps (flow) | partition's whole sign-off run with `--release` on the third layout, `runs/repairs.rst` |
+| core clock, top, mended RTL | 740.7 ps | sign-off setup +20.4 ps, hold +1.9 ps over every corner in both modes; routed +18.5 ps on the top's own paths (flow, after fill, against the budgeted view) | top's whole sign-off run with `--release` on the third layout, `runs/repairs.rst` |
+| core clock, both levels flat, mended RTL | 740.7 ps | setup +6.1 ps, hold +2.6 ps (func and shift, fast corner); every port group within its budget in all four contexts | flat timing on the third layout, `runs/repairs.rst` |
+| slew, top, mended RTL | at most 0.32 ns | 0 pins over, 0.2721 ns worst | top's whole sign-off run with `--release` on the third layout |
 | slew, top | at most 0.32 ns | 0.3025 ns worst, 0 pins over | top's whole sign-off run with `--release`, `runs/release.rst` |
 | core clock, both levels flat | 740.7 ps | setup +8.7 ps, hold +5.5 ps (func and shift, fast corner), the top's ports against the top's own registers | flat timing of the clean build of f492eb7, `runs/release.rst` and `runs/port_budgets.rst` |
 | partition port budgets, every placed context (DR-10, C-1) | each port group within its budget | every group within its budget in all four contexts, such as `eg_data` 376.6 ps and `eg_hdr` 374.9 ps against 460 ps, `ig_ready` 402.5 ps against 480 ps | flat timing's budget report, clean build of f492eb7, `runs/release.rst` |
 | egress throughput, lowest port, sustained workload | at least 0.74 beats a cycle | 0.972 | bench `workload`, both levels' whole sign-off runs with `--release` on the mended RTL |
 | verdict to first released beat, far ports | at most 16 cycles | 15 (13 at the northern ports) | bench `latency`, both levels' whole sign-off runs with `--release` on the mended RTL |
-| partition utilization | 63% | 64.6% placed (33,610 of 52,039 um2, the core one row inside the die), within the check's 2-point tolerance | partition placement check, second layout of the mended RTL (`runs/repairs.rst`) |
+| partition utilization | 63% | 64.7% placed (33,661 of 52,039 um2, the core one row inside the die), within the check's 2-point tolerance | partition placement check, third layout of the mended RTL (`runs/repairs.rst`) |
 | channels between partitions | at most 12 um | 11.84 um | top placement check |
 | outline | partition at most 52,300 um2, top at most 319,000 um2 | 52,289 um2 and 318,671 um2 | both levels' whole sign-off runs with `--release`, goals check |
 | north-edge pin order | the host bridge's list | 5,336 of 5,336 in order | top placement check |
 | SLVT share of cells | at most 25% | 7.6% (partition, placed) | partition placement check, clean build of f492eb7 |
-| static IR drop | 3% in all (2% top, 1% partition) | mended RTL: partition 0.59%, top 2.63% (VDD, over its 2%, a listed miss) and 1.38% (VSS); release 1.0: partition 0.52% (VDD), top 1.83% (VSS) and 1.51% (VDD) | both levels' whole sign-off runs with `--release` |
+| static IR drop | 3% in all (2% top, 1% partition) | mended RTL: partition 0.43% (VDD), top 1.87% (VSS) and 1.57% (VDD); release 1.0: partition 0.52% (VDD), top 1.83% (VSS) and 1.51% (VDD) | both levels' whole sign-off runs with `--release` |
 | scan | every flip-flop on a chain | 39 chains, 138,923 flip-flops, shift passes on the routed netlists. The longest chain is a partition's 3,700 (the spine's six hold 3,409 to 3,410), so a pattern takes 37.0 us of shift at 100 MHz | scan shift simulation of both routed levels, `make signoff` at f492eb7 |
 | CI time | about 30 minutes | 48.0 minutes (2877 s), still over, a listed miss | CI run of b2920dd, which failed on the first layout's checks; `runs/ci_time.rst` |
 | RTL coverage | 90% of lines and branches | mended RTL: partition 99.47% and 98.27%, top 99.00% and 98.01%; release 1.0: partition 99.20% and 97.8%, top 98.78% and 97.63% | both levels' whole sign-off runs with `--release` |
-| testbench mutants | 85% of 30, 70% of 20 in control | mended RTL: partition draw 96.7% (29 of 30) and 85% (17 of 20), top draw 90% (27 of 30) and 95% (19 of 20); release 1.0: partition 100% and 90%, top 93.3% and 95%; the ECC unit test covers every single and double error of a codeword | both levels' whole sign-off runs with `--release`, `runs/repairs.rst`, `runs/ecc_unit.rst` |
+| testbench mutants | 85% of 30, 70% of 20 in control | mended RTL: partition draw 100% (30 of 30) and 85% (17 of 20), top draw 90% (27 of 30) and 95% (19 of 20); release 1.0: partition 100% and 90%, top 93.3% and 95%; the ECC unit test covers every single and double error of a codeword | both levels' whole sign-off runs with `--release`, `runs/repairs.rst`, `runs/ecc_unit.rst` |
 
 ## Release 1.0
 
@@ -101,7 +98,7 @@ in place of `flow/andover_tog/route_post.tcl`.
 
 ## Mended RTL
 
-The four mends, their tests and both layouts of the mended RTL are in
+The four mends, their tests and the three layouts of the mended RTL are in
 `runs/repairs.rst`. The second layout differs from the first in four ways. The
 look stations take the header bits of the class from the pins, and the class is
 decoded behind the last station. The partition's core reaches to one row inside
@@ -109,33 +106,34 @@ its die, since the repaired RTL no longer fits 65% of the old core and the die
 may not grow. The top buffers slew on its global routes and, after its routed
 repair, swaps weak drivers of long routes to SLVT and buffers partition outputs
 at the pin. Its routed setup repair runs once more with the partitions'
-`scan_in` pins out of its timing.
+`scan_in` pins out of its timing. The third layout puts the partition's M5 and
+M6 straps back where they stood before the core was inset (their offsets count
+from the core's edge), which brings the top's static drop on VDD from 2.63% to
+1.57%.
 
 Open:
 
-- The top's static drop on VDD is 2.63% against its 2% share, at the four
-  partitions, so the top's `--release` run fails its IR check (VSS 1.38%; the
-  spine's own cells stay under 1.7%). Release 1.0 read 1.51%. The top's grid
-  over the partitions holds the same vias on both supplies, and the change at
-  the partitions' supply pins is the inset core, which moved their M5 and M6
-  straps 0.81 um. A build outside the tree with the straps back at their old
-  places read 1.57% and 1.23%; that change needs both levels signed off again
-  before it goes into the flow (`runs/repairs.rst`).
-- The top's record check failed on its count of excepted endpoints, 454
-  against the 458 recorded on release 1.0's layout. The figure follows the
-  layout's netlist; it was recorded afterwards by a run of the exceptions check,
-  and the top's `--release` run was not repeated.
+- `make signoff` was not run from a clean checkout on this layout. Both levels
+  were built by `make flow` at c03e00a, and the sign-off runs, flat timing and
+  the project's own steps were run one by one on that build (the bench at
+  9fad553, which adds one case and changes no layout input).
+- The top's static drop on VSS is 1.87% against its 2% share (at `u_port2`),
+  passing with little margin; VDD reads 1.57%.
 - Mutant survivors without a case: 99 and 102 of the partition's draw and 0 of
   the top's lie in the lookup's backlog, which grows only in a configuration
-  write's commit cycle, and writes through the register port come about 45
-  cycles apart, so no case fills it past one entry (a bench that drives the
-  partition's `cfg_valid` on its own would). Survivors 2 (a release queue's
-  kept pick, stuck at 1) and 109 (a bit of a guard counter's reload) of the
-  partition's draw have no case yet. Survivors 15, 22 and 100 of the top's draw
-  are argued in `runs/top_signoff.rst`.
-- The top's hold slack is +0.3 ps at sign-off, within the limit but with
+  write's commit cycle and drains in any cycle without a new `sop` at the pins,
+  while writes through the register port come about 45 cycles apart. So no case
+  at the block's pins fills it past one entry (a bench that drives the
+  partition's `cfg_valid` on its own would). Survivor 109 of the partition's
+  draw shortens the busy guard after a TLP to two cycles; with the 12 runs
+  simulated against a model of that guard, it differed only after TLPs
+  discarded at ingress, whose arrival the specification ends at the discard, so
+  no case asks for busy there. Survivors 15, 22 and 100 of the top's draw are
+  argued in `runs/top_signoff.rst`.
+- The top's hold slack is +1.9 ps at sign-off, within the limit but with
   little margin.
-- The bench's runs take about 40 s together, at the 40 s aimed at.
+- The bench's runs take about 40 s together, at the 40 s aimed at, and read
+  46 s under the load of parallel sign-off runs.
 - CI takes about 48 minutes against the 30 aimed at (`runs/ci_time.rst`).
 - The budget report's fit range for `ig_data`, `vd_seq` and `vd_sid` does not
   close, although every path meets its timing.
