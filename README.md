@@ -132,8 +132,9 @@ Open:
   argued in `runs/top_signoff.rst`.
 - The top's hold slack is +1.9 ps at sign-off, within the limit but with
   little margin.
-- The bench's runs take about 40 s together, at the 40 s aimed at, and read
-  46 s under the load of parallel sign-off runs.
+- The bench's runs took 36.8 s together in the top's `--release` run and 46 s
+  in the partition's, which ran beside other sign-off runs, against the 40 s
+  aimed at.
 - CI takes about 48 minutes against the 30 aimed at (`runs/ci_time.rst`).
 - The budget report's fit range for `ig_data`, `vd_seq` and `vd_sid` does not
   close, although every path meets its timing.
